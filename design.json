@@ -1,0 +1,34 @@
+{
+  "top": "chukar_bfn",
+  "files": [
+    "rtl/chukar_clock_gate.sv",
+    "rtl/chukar_reset_sync.sv",
+    "rtl/chukar_sram_1p.sv",
+    "rtl/chukar_sram_2p.sv",
+    "rtl/chukar_ingest.sv",
+    "rtl/chukar_feed_buffer.sv",
+    "rtl/chukar_weight_seq.sv",
+    "rtl/chukar_crossbar.sv",
+    "rtl/chukar_lane.sv",
+    "rtl/chukar_accumulator.sv",
+    "rtl/chukar_output.sv",
+    "rtl/chukar_bfn.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 7.27, "target_ns": 7.27}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "chukar_bfn_tb",
+    "files": ["tb/chukar_bfn_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/chukar_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_groups_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

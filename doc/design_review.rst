@@ -1,0 +1,121 @@
+==============================
+Chukar-BFN Design Review
+==============================
+
+The architecture plan, which became the Chukar-BFN Specification, was
+reviewed by reading it against the requirements and working each failing
+case through it. Nothing is claimed to have been run unless the last column
+of a table names a run, and even then the status of each covering test or
+run is recorded in ``runs/`` and the README, not here.
+
+Testbench runs are named by their plusarg to ``tb/chukar_bfn_tb.sv``.
+
+1. First review
+===============
+
+The first review covered normal operation, limits and errors, mode changes,
+and the budgets. Table 1 gives its findings, each with the fix now in the
+specification and the test or run that covers it.
+
+Table 1. Findings of the first review.
+
+====  =========  ==============================================  ============================================  ==================================
+No.   Severity   Failing case                                    Fix                                           Covered by
+====  =========  ==============================================  ============================================  ==================================
+1     serious    ``beam_out_ready`` registered at its pin. With  ``beam_out_ready`` drives the output          ``+test=backpressure`` (random
+                 ready high in two cycles running, the output    register enable, the arbiter and the FIFO     ready with one-cycle pulses),
+                 register still shows beam b in the second, so   read directly, all placed at the south        ``+test=one_word`` (one beam a
+                 b is taken twice and b+1 is lost later.         channel. Only ``feed_in_ready`` is a          cycle), sign-off timing on
+                 Waiting for the registered ready instead        flip-flop at its pin. About 3 ns of budget    ``beam_out_ready``
+                 halves the rate, and one-word clusters fall to  against a path of about 1 ns.
+                 0.5 groups a cycle.
+2     serious    Swap against the pipeline. The last word of     A frame is given its bank when its 64th beat  ``+test=swaps`` (SWAP 0 to 4
+                 the frame before a SWAP reaches stage 2 after   is accepted. Bank bit, length and shift are   cycles from the last issue, 1 and
+                 the active select has flipped and reads bank    latched at its first issue and carried to     15 frames buffered, WEIGHT right
+                 B's capture registers. A SWAP decoded before    the stage 2 select. Held packets wait until   after SWAP, sequencer idle and
+                 the previous frame's 64th write gives that      no slot or word before stage 2 carries the    busy)
+                 frame bank B.                                   old bank.
+3     serious    A slot being filled counted as free. With the   Slots are free, filling or full, and a slot   ``+test=flood`` (``feed_in_valid``
+                 buffer full, the next frame's first beat goes   is claimed at a frame's first beat. At a      always high, assertions that port
+                 into the slot whose 64th beat is still in the   frame boundary ``feed_in_ready`` needs        A writes no full or foreign slot
+                 write pipeline, over the frame about to be      another free slot.                            and ports A and B never share one)
+                 read.
+4     serious    Outline sized before scan replacement. About    Utilization is counted on the scan-replaced   floorplan check
+                 2,500 flip-flops grow by 14.5 um2 each, and     netlist at the floorplan checkpoint, before   (``scripts/check_floorplan.py``),
+                 the placed design starts at 54.7 % in a core    repair. Core about 2.16 mm2, 3,120 x 693 um.  53.0 % within 0.5
+                 sized for 53 %, which cannot grow after
+                 freeze.
+5     serious    List end without the end-of-cluster flag. With  The word at address length - 1 ends a         ``+test=random`` (cut cluster,
+                 length 31 and beam 5 ending at word 20, words   cluster whatever its flag, and is counted.    output held not ready for 300
+                 21 to 30 stay in the accumulator, the frame's   The credit rule treats it as an end. The      cycles, then a good frame)
+                 last beam lacks ``beam_out_last`` and the next  first word of each frame starts a cluster.
+                 frame's beam 0 takes in the tail.
+6     moderate   A 64th beat without ``feed_in_last`` made the   A frame is complete only if beat 64 carries   ``+test=malformed`` (63, 65 and 70
+                 frame issuable, although such a frame is        last. Otherwise it is malformed and           beats, 64 beats without last
+                 dropped.                                        discarding starts.                            before a STATUS header, each
+                                                                                                               followed by a good frame)
+7     moderate   CONTROL with length 300 is accepted. The 8-bit  CONTROL with length above 256 or shift above  ``+test=malformed`` (length 300
+                 address counter never reaches length - 1, the   16 is dropped and counted, and the register   and shift 20, each followed by
+                 slot is never freed and input stops for good.   keeps its value.                              SWAP and frames), ``+test=reset``
+                 A reset inside a WEIGHT packet makes its                                                      (reset between WEIGHT beats)
+                 payload decode as such headers.
+8     moderate   An asynchronous reset inside an SRAM write      SRAM contents are undefined after reset and   ``+test=reset`` (mid-traffic and
+                 window can write a word at a mixed address,     must be written again. Datapath and SRAM      inside a WEIGHT packet, reload,
+                 and port signals fall in mid-cycle.             address and data registers are not reset.     next frames bit-exact, first beat
+                                                                 The neighbours are reset with the block.      after release)
+9     moderate   SRAM input hold is up to 1.03 ns at the slow    SRAM clock pins are driven about 0.7 ns       sign-off timing (setup and hold at
+                 corner (0.40 ns fast) against about 0.45 ns     ahead of the registers, which also adds that  each SRAM pin, slow and fast
+                 clock to Q, which needs delay cells on about    margin to the DOUT capture. The strip beside  corners)
+                 480 driven SRAM inputs.                         the pins keeps room for hold buffers.
+10    moderate   The ``LANES`` fallbacks do not fit the          Only ``LANES`` = 4 keeps the specified        trial synthesis cell count
+                 specified memories. At 2 a 48 x 12 list needs   memories. A smaller value is studied only if  (``runs/``) at ``LANES`` = 4
+                 288 words and a feed bank 512 words. At 3 the   the cell count is far above 31,000, with      against 31,000
+                 bank address breaks.                            other macros and a new outline.
+11    moderate   Logic crowds the centre. About 85 % of it sits  Capture and delay registers beside the        placement density map and
+                 in the middle 1.5 mm at 57 to 63 % local        weight macros at the ends, lanes spread west  global-route congestion of the
+                 density while the ends are nearly empty.        and east of the centre, placement density     first placed run
+                                                                 capped.
+12    minor      The credit counter starts at 16 while reset     Credits in use are counted, zero after        four-state reset simulation,
+                 clears the flip-flops, and nothing issues       reset.                                        followed by a frame whose first
+                 after reset.                                                                                  word issues
+13    minor      The workload window was undefined. Filling and  Measured at the ports from the first beam of  ``+test=workload`` (``FIGURE
+                 draining take about 79 cycles, and 4 frames     frame 2 to the first beam of the frame after  groups_per_cycle``, at least 0.97)
+                 read 0.88 groups a cycle.                       the last measured, over at least 16 frames.
+14    minor      Scan shift drives random SRAM enables and       SRAM enables are held low while ``scan_en``   scan shift simulation
+                 writes, and the reset synchronizer holds        is high. A reset follows the end of scan      (``tests/scan``) through each
+                 shifted data after test.                        mode.                                         chain, SRAM enables checked low
+15    minor      Static drop fed over whole TopMetal1 pins       Feed points at the crossings with the chip's  sign-off ir with those feed points
+                 reads a few millivolts and shows nothing.       TopMetal2 straps, at the 100 um pitch given
+                                                                 in the Chukar-BFN Specification, section 8.
+16    minor      About 1,840 SRAM inputs are tied (BIST, masks,  Tie cells within the fanout limit beside the  trial synthesis cell count
+                 the write side of port B, DLY), which the area  SRAM pins, counted in the area and cells.     (``runs/``)
+                 and cell estimates left out.
+17    minor      A status packet may leave anywhere among the    Counters are sampled when the STATUS header   ``+test=status`` (reads in
+                 beam samples, and its counters could not be     is accepted.                                  mid-traffic compared with the
+                 matched against the model.                                                                    model)
+====  =========  ==============================================  ============================================  ==================================
+
+2. Second review
+================
+
+A second reading of the revised plan found two further cases, given in
+Table 2.
+
+Table 2. Findings of the second review.
+
+====  =========  ==============================================  ============================================  ==================================
+No.   Severity   Failing case                                    Fix                                           Covered by
+====  =========  ==============================================  ============================================  ==================================
+18    moderate   Error recovery had two readings. After a frame  Settled in the Chukar-BFN Interface, section  ``+test=malformed`` (frames of 63
+                 ends early with last on beat 40, discarding up  2.4. Discarding ends with the erroneous beat  and 40 beats followed by a good
+                 to the next last could drop the good frame      if it carries last. A packet beat inside a    frame, SWAP after beat 20 followed
+                 that follows. A one-beat SWAP inside a frame    frame ends the frame and is decoded as a      by frames)
+                 could be executed or dropped.                   header, and a SWAP there is executed.
+19    serious    ``scan_en`` switching was timed in no mode. If  ``scan_en`` changes at the falling edge of    sign-off timing in the shift mode
+                 it reaches registers near the pin before their  ``clk``. In the shift mode it has an input
+                 clock edge has come through the tree, they      delay from that edge instead of case
+                 capture functional data during load.            analysis, and setup and hold are checked at
+                                                                 each scan flip-flop, clock gate and SRAM
+                                                                 enable (Chukar-BFN Specification, section
+                                                                 3.1).
+====  =========  ==============================================  ============================================  ==================================

@@ -1,0 +1,546 @@
+==============================
+Chukar-BFN Specification
+==============================
+
+Chukar-BFN is the feed-cluster multibeam combiner of the mobile-satellite
+payload processor. In every subchannel time slot it takes a frame of 64
+complex feed samples from the channelizer, forms one beam sample for each
+feed cluster of the active weight list, and passes the 16-bit I/Q beam
+samples to the beam router. The block is one flat hard macro on IHP SG13G2,
+with level and top module ``chukar_bfn``, clocked at 137.5 MHz. The payload
+processor holds two copies, one for each sub-band.
+
+The port behaviour, the packet formats and the arithmetic are specified in
+the Chukar-BFN Interface and are not repeated here. Figures marked as
+estimates are the starting figures of the design. Measured figures are kept
+in the run records.
+
+1. Design
+=========
+
+The datapath handles four weight terms a cycle. Its width is set by
+the parameter ``LANES``, and the feed banks, the crossbar, the terms per
+weight word and the throughput follow it. Only ``LANES`` = 4 fits the
+specified memories. With two lanes a 48-beam list of 12-feed clusters needs
+288 weight words and a feed bank needs 512 words, and with three lanes the
+bank address (feed mod 4) no longer matches the lanes. A smaller value would
+be studied only if trial synthesis came out far above 31,000 cells, and it
+would need other macros and a new outline.
+
+Table 1 gives the main figures of the block.
+
+Table 1. Main figures.
+
+===============================  =====================  =======================
+Quantity                         Value                  Basis
+===============================  =====================  =======================
+Core clock                       137.5 MHz (7.27 ns)    target
+Scan shift clock                 50 MHz (20 ns)         target
+Lanes (``LANES``)                4                      design
+Cycles per frame, 48 x 12        144                    derived, section 5.6
+Sustained groups per cycle       at least 0.97          target
+Placed standard cells            about 31,000           estimate, section 5.2
+SRAM macros                      8                      design
+Core                             3,120 x 693 um         estimate, section 5.1
+Starting utilization             53 %                   target
+Power at the typical corner      120 mW                 estimate, section 5.5
+Static drop per rail             at most 36 mV (3 %)    target
+===============================  =====================  =======================
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+Table 2 lists the units in data-flow order. Each unit is one module. The
+SRAMs, clock gates and synchronizer are used through wrappers
+(``chukar_sram_1p``, ``chukar_sram_2p``, ``chukar_clock_gate``,
+``chukar_reset_sync``).
+
+Table 2. Units.
+
+==========================  ======================  ===============================================
+Unit                        Module                  Contents
+==========================  ======================  ===============================================
+Ingest and packet decoder   ``chukar_ingest``       Input register, frame and packet decoder, feed
+                                                    write pipeline, control registers, swap
+                                                    request, status counters
+Feed buffer                 ``chukar_feed_buffer``  Four two-port SRAMs F0 to F3
+                                                    (RM_IHPSG13_2P_256x32_c2_bm_bist), bank = feed
+                                                    mod 4, address = {slot[3:0], feed[5:2]},
+                                                    port A writes and port B reads, 16 frame
+                                                    slots, read capture registers
+Weight-list sequencer       ``chukar_weight_seq``   Four single-port SRAMs W0 to W3
+                                                    (RM_IHPSG13_1P_256x64_c2_bm_bist). Bank A is
+                                                    W0 (word bits 63:0) with W1 (bits 127:64),
+                                                    bank B is W2 with W3. List address counter,
+                                                    output credits, weight capture and delay
+                                                    registers
+Gather crossbar             ``chukar_crossbar``     Address select for each feed bank, 4 x 4 data
+                                                    select from banks to lanes
+Complex multiply lanes      ``chukar_lane`` (4)     Full-precision complex product of a 12-bit
+                                                    sample and a 12-bit weight, 25 bits per rail,
+                                                    in two stages
+Adder tree and accumulator  ``chukar_accumulator``  Four-input tree per rail (27 bits), 32-bit
+                                                    saturating accumulator per rail, rounding and
+                                                    16-bit saturation
+Output                      ``chukar_output``       Result FIFO of 16 entries, status packet,
+                                                    output register and arbiter
+==========================  ======================  ===============================================
+
+2.2 Pipeline
+------------
+
+Table 3 gives the pipeline. Stage 0 is the cycle in which a weight word is
+issued.
+
+Table 3. Pipeline.
+
+=====  ===========  ==================================================================
+Stage  Unit         Work in the cycle
+=====  ===========  ==================================================================
+0      Sequencer    Weight address to the frame's bank
+1      Sequencer    Weight SRAM access, word captured beside the macro
+2      Crossbar     Bank address select from the four feed indices, address to the
+                    feed SRAMs
+3      Feed buffer  Feed SRAM access, sample captured beside the macro
+4      Crossbar     Sample select for each lane, lane input registers
+5      Lanes        Partial products
+6      Lanes        Complex combine
+7      Tree         Four-input sum per rail, group register
+8      Accumulator  32-bit add, overflow detection, saturation, reload select
+9      Accumulator  Rounding, shift and 16-bit saturation, result written to the FIFO
+=====  ===========  ==================================================================
+
+A word is issued in each cycle in which a complete frame is buffered, the
+frame's list is not empty and an output credit is free. No stage after issue
+stalls. The stages carry no handshake, and a word's place in the pipeline
+follows from its issue cycle.
+
+When a frame's first word issues, the frame's bank bit, list length and
+output shift are latched together and travel with each of its words. The
+bank bit selects the weight capture registers at stage 2, and a swap cannot
+change a word in flight. The weight fields travel from stage 1 to
+stage 4 in delay registers.
+
+The sequencer counts the output credits in use, starting from zero after
+reset. Each issued word takes one credit. A word that does not end a cluster
+returns it two cycles later, and each read from the result FIFO returns one.
+The count cannot exceed 16, which keeps the FIFO from overflowing without a
+stall after issue.
+
+The frame slots, bank conflicts, swap hold and status sampling behave as
+given in the Chukar-BFN Interface, sections 3.3, 3.4, 4 and 5.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clock and modes
+-------------------
+
+The block has one clock, ``clk``, which enters at the west edge. It is timed
+in the two modes of Table 4, and the SDC names the clock ``clk`` in both. The
+setup uncertainty is 0.22 ns and the hold uncertainty 0.05 ns in both modes.
+
+Table 4. Timing modes.
+
+=========  ========  ==========================  ====================================
+Mode       Period    Case analysis               Paths timed
+=========  ========  ==========================  ====================================
+``func``   7.27 ns   scan_en = 0, scan_mode = 0  Functional paths, port budgets
+``shift``  20.0 ns   scan_mode = 1, rst_n = 1    Scan chains and scan ports, and
+                                                 ``scan_en`` to every scan flip-flop,
+                                                 clock gate and SRAM enable
+=========  ========  ==========================  ====================================
+
+``scan_en`` changes at the falling edge of ``clk``. In the ``shift`` mode it
+is not fixed by case analysis. It is given an input delay from the falling
+edge instead, so that setup and hold are checked wherever it arrives. Its
+change then lies half a period from both rising edges, and a register close
+to the pin cannot see it before its own clock edge arrives through the tree.
+The input delay is 0 ns at least and 2.0 ns at most after the falling edge.
+This leaves 10.0 - 2.0 - 0.22 - 0.35 = 7.4 ns for the ``scan_en`` network to
+reach its endpoints before the next rising edge. In the ``shift`` mode
+``rst_n`` is held inactive, and ``scan_in`` and ``scan_out`` have 10.0 ns,
+half the shift cycle, outside the block.
+
+3.2 Reset
+---------
+
+``rst_n`` is asserted asynchronously and released through the two-stage
+synchronizer ``chukar_reset_sync``. It clears the control flip-flops and both
+synchronizer stages at once. Datapath registers, and the SRAM address and
+data registers, are not reset. What reset does at the ports is given in the
+Chukar-BFN Interface, section 7.
+
+The minimum assertion is 4 cycles of ``clk`` with the clock running. Table 5
+lists what the reset must clear and the clock edges that each part needs.
+
+Table 5. Reset length.
+
+=====================================  ======================================  ===========
+Part                                   Cleared by                              Edges
+=====================================  ======================================  ===========
+Control flip-flops                     Asynchronous clear                      0
+``feed_in_ready``, ``beam_out_valid``  Asynchronous clear                      0
+Synchronizer stages                    Asynchronous clear                      0
+SRAM access under way                  A rising edge with the enable low       1
+Clock gate enable latches              A low phase with the enable cleared     1
+Neighbour's side of each stream        Its own reset, asserted with the block  2 (assumed)
+=====================================  ======================================  ===========
+
+The control flip-flops include the slot states, the credit count, the FIFO
+pointers, the valid bit of each stage, the swap and status requests and the
+status counters. The longest need is two cycles, for a neighbour that
+asserts its reset through a two-stage synchronizer. Four cycles leave both
+sides of each stream in reset together for at least two more cycles, so that
+neither side still offers a beat from before the reset when the other leaves
+it.
+After release the synchronizer holds the internal reset for two more edges,
+and ``feed_in_ready`` and ``beam_out_valid`` stay low in that time.
+
+3.3 Clock gating
+----------------
+
+Clock gates are ``chukar_clock_gate`` around sg13g2_slgcp_1, with
+``scan_en`` on the test enable. The gated groups are the weight delay
+registers, the lane and tree registers, the FIFO entries and the status
+counters.
+
+3.4 Scan
+--------
+
+The block has full scan in eight chains. Scan flip-flops replace the
+flip-flops at the floorplan stage, and the chains are stitched after global
+placement. About 2,500 flip-flops give chains of about 313, which take
+313 x 20 ns = 6.3 us to load at 50 MHz (estimate).
+
+``scan_mode`` is high for the whole test. In scan mode the reset
+synchronizer is bypassed and the internal reset follows ``rst_n``. The SRAM
+wrappers hold the SRAM enables low while ``scan_en`` is high, to avoid
+random writes during shift. A reset must follow the end of scan mode because
+the synchronizer then holds shifted data.
+
+4. Floorplan and clocking
+=========================
+
+4.1 Macro rows
+--------------
+
+The block is a strip about 4.5 times as long as it is tall, with the
+channelizer to the north and the beam router to the south. The SRAMs lie in
+two rows along the long edges, with their pins facing the logic band
+between the rows. The SRAM pins are at y = 0 of each macro, and the north
+row is therefore placed R0 and the south row MX. Table 6 gives the rows.
+
+Table 6. Macro rows.
+
+=====  ===============================  =============================================
+Row    Macros, west to east             Width
+=====  ===============================  =============================================
+North  W0, F0, channel, F1, W1          2 x 784.48 + 2 x 702.83 + channel (>= 80 um)
+South  W2, F2, channel, F3, W3          the same
+=====  ===============================  =============================================
+
+The feed banks sit at the centre, and the crossbar spans about 1.5 mm. The
+weight macros sit at the ends, and their capture and delay registers are
+placed beside them. Their words reach the centre through the delay
+registers. Lanes 0 and 1 lie west of the centre and lanes 2 and 3 east of
+it, with the tree and the accumulator between them. The accumulator is kept
+within a small region. The ingest is placed at the mouth of the north
+channel and the output unit at the mouth of the south channel.
+
+The strip beside the pins of each SRAM holds its capture registers, the tie
+cells of its unused inputs and room for hold buffers. Each DOUT capture
+register sits within 50 um of its pin with nothing in between. Placement
+density is capped so that the centre of the band stays routable, because the
+data flow draws most of the logic towards the feed banks.
+
+4.2 Pins
+--------
+
+The signal pins are placed by edge as given in Table 7. The feed and beam
+pins lie within the width of their channels, so that they meet the ingest
+and the output unit without crossing a macro row.
+
+Table 7. Pin placement.
+
+=====  =======  =====  =================================================
+Edge   Layer    Pins   Ports
+=====  =======  =====  =================================================
+North  Metal4   36     ``feed_in_*``, within the north channel
+South  Metal4   42     ``beam_out_*``, within the south channel
+West   Metal3   20     ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,
+                       ``scan_in``, ``scan_out``, within the logic band
+=====  =======  =====  =================================================
+
+At two Metal4 tracks (0.96 um) a pin, the 42 south pins take 40 um and the
+36 north pins 35 um, about half the width of an 80 um channel.
+
+4.3 Routing and power grid
+--------------------------
+
+Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4, and
+Metal5 runs east to west, so a signal crosses a macro row only through its
+channel. Each channel is at least 80 um wide. The supply layers are given
+in Table 8.
+
+Table 8. Power grid.
+
+==========  ===========  ===================================================
+Layer       Direction    Use
+==========  ===========  ===================================================
+Metal1      east-west    Rails on the standard-cell rows
+Metal5      east-west    Stripes over the SRAM rows, crossing the SRAM
+                         supply pins on Metal4
+TopMetal1   north-south  Stripes over the whole block, which are the
+                         block's supply pins
+TopMetal2   none         Left to the chip (section 8)
+==========  ===========  ===================================================
+
+4.4 Clock tree
+--------------
+
+One tree is built from ``clk`` at the west edge. The SRAM clock pins are
+driven from an earlier tap, about 0.7 ns ahead of the registers. The earlier
+clock adds to the time from the SRAM clock to the DOUT capture, and it covers
+the SRAM input hold, which is up to 1.03 ns at the slow corner. It costs the
+same 0.7 ns on the paths into the SRAMs, which section 5.3 includes.
+
+Port budgets count from the mean clock arrival at the registers. The
+registers on port paths are kept close to that mean and away from the early
+SRAM tap.
+
+5. Sizes and margins
+====================
+
+5.1 Area and outline
+--------------------
+
+Starting utilization is counted as standard cells and macros over the core
+area, on the scan-replaced netlist at the floorplan checkpoint, before any
+repair. It must read 53.0 % within 0.5. Table 9 derives the core from it.
+
+Table 9. Area.
+
+====================================  ===================================  ==============
+Item                                  Arithmetic                           Area (um2)
+====================================  ===================================  ==============
+Standard cells after synthesis        estimate                             350,000
+Scan replacement                      2,500 flip-flops x 14.5 um2          36,250
+Weight SRAMs (LEF size)               4 x 784.48 x 118.78 um               372,722
+Feed SRAMs (LEF size)                 4 x 702.83 x 136.97 um               385,067
+Total                                                                      1,144,039
+Core at 53 %                          1,144,039 / 0.53                     2,158,564
+====================================  ===================================  ==============
+
+At 4.5 to 1 the core is sqrt(2,158,564 / 4.5) = 693 um tall and about 4.5 x
+693 = 3,120 um long. The macro rows need 2 x 784.48 + 2 x 702.83 + 80 = 3,055
+um, which leaves 65 um in each row for macro keep-outs. The band between the
+rows is 693 - 2 x 136.97 = 419 um at the feed macros and 455 um at the weight
+macros.
+
+Had the core been sized before scan replacement, the placed design would
+start at 54.7 %. The standard cells fill 386,250 / 1,400,775 = 28 % of the
+core outside the macros on average, but the centre of the band is denser.
+The outline is fixed at RTL freeze from the measured area of the trial
+synthesis, and these figures are the estimate that it starts from.
+
+5.2 Cells
+---------
+
+The estimate is 25,000 to 27,000 cells after synthesis and about 31,000
+placed, with scan, the clock tree, tie cells and hold buffers. About 1,840
+SRAM inputs are tied (BIST, byte masks, the unused side of each two-port
+macro, the delay selects). Their tie cells are placed beside the SRAM pins
+within the fanout limit and are counted in these figures.
+
+5.3 Timing at the slow corner
+-----------------------------
+
+At the slow corner (1.08 V, 125 C) a stage has the period of 7.27 ns less
+0.22 ns of setup uncertainty and about 0.35 ns of derate (5 % on a path of
+about 7 ns). A scan flip-flop takes about 0.45 ns from clock to Q and 0.35 ns
+of setup. This leaves 7.27 - 0.22 - 0.35 - 0.45 - 0.35 = 5.90 ns of logic and
+wire between two flip-flops. Table 10 compares the critical paths with it.
+
+Table 10. Timing budgets at the slow corner.
+
+===================================  ========================================  ===============  ========
+Path                                 Available                                 Needed           Margin
+===================================  ========================================  ===============  ========
+Accumulator loop, stage 8            5.90 ns                                   4.7 ns with a    1.2 ns
+                                                                               prefix adder
+                                                                               (estimate)
+Feed address, stage 2, about 2.2 mm  5.90 + 0.35 - 0.70 = 5.55 ns              3.1 ns           2.4 ns
+                                                                               (estimate)
+SRAM read to capture, stages 1, 3    7.27 + 0.70 - 0.22 - 0.35 = 7.40 ns       5.34 x 1.05 =    1.8 ns
+                                                                               5.61 ns
+SRAM input hold                      0.45 ns clock to Q                        1.03 + 0.05 -    0.07 ns
+                                                                               0.70 = 0.38 ns
+===================================  ========================================  ===============  ========
+
+The accumulator loop is the 32-bit add, the overflow detection, the
+saturation and the reload select on a cluster's first group. It cannot be
+pipelined, because the groups of a beam arrive back to back.
+
+The stage 2 path ends at the feed SRAM address pins. It has no flip-flop
+setup but loses the 0.7 ns by which the SRAM clock is early. The SRAM address
+setup in the slow-corner Liberty is negative and is not counted.
+
+The SRAM read takes 5.34 ns from clock to DOUT, 5.61 ns with derate. Without
+the early SRAM clock its margin would be 1.1 ns. The SRAM input hold margin is
+thin, and the strip beside the SRAM pins keeps room for hold buffers where
+wire and skew use it up. Hold is checked at the fast corner as well.
+
+5.4 Port budgets
+----------------
+
+The feed inputs and beam outputs have 2.9 ns outside the block and both
+ready signals 3.6 ns. Counted from the mean clock arrival and less the setup
+uncertainty, this leaves the time inside given in Table 11.
+
+Table 11. Port budgets.
+
+==============================  ===  =======  =====================  ================================
+Ports                           Dir  Outside  Inside                 Path inside
+==============================  ===  =======  =====================  ================================
+Feed inputs (``feed_in_*``)     in   2.9 ns   7.27 - 2.9 - 0.22      Pin to the input register at the
+                                              = 4.15 ns              north channel
+``feed_in_ready``               out  3.6 ns   3.45 ns                Flip-flop beside its pin
+Beam outputs (``beam_out_*``)   out  2.9 ns   4.15 ns                Output register at the south
+                                                                     channel to the pin
+``beam_out_ready``              in   3.6 ns   3.45 ns, about 3.0 ns  Output register enable, arbiter
+                                              after setup and        and FIFO read, about 1.0 ns
+                                              derate                 (estimate)
+==============================  ===  =======  =====================  ================================
+
+``beam_out_ready`` acts in the cycle in which it arrives. Registering it at
+its pin would take a beat twice or drop one, or halve the output rate if
+valid waited for it, so the logic it drives is placed at the south channel
+instead.
+
+5.5 Power and static drop
+-------------------------
+
+The power estimate is 120 mW at the typical corner (1.2 V, 25 C) with the
+activity of the sustained workload, about 100 mA on each rail. The static
+drop limit of 3 % per rail is 0.03 x 1.2 V = 36 mV. The drop is measured at
+that power with the feed points of section 8.
+
+5.6 Throughput
+--------------
+
+The sustained workload is 48 beams of 12-feed clusters. Table 12 derives the
+cycles per frame and the credits that the workload and the worst cluster
+length need.
+
+Table 12. Throughput.
+
+=========================================  =============  =============================
+Quantity                                   Value          Arithmetic
+=========================================  =============  =============================
+Terms per frame                            576            48 beams x 12 feeds
+Words and cycles per frame                 144            576 / 4 terms per word
+Input cycles per frame                     64             64 beats at one a cycle
+Cycles allowed per frame at 0.97           148            144 / 0.97 = 148.5
+Credit held by a cluster's last word       about 11       stages 0 to 9, then the FIFO
+                                                          read (estimate)
+Credit held by any other word              2              credit rule
+Credits in use, clusters of 3 words        about 5        (11 + 2 + 2) / 3
+Credits in use, clusters of 1 word         about 11       11 x 1 / 1
+=========================================  =============  =============================
+
+With the output always ready, even one-word clusters keep fewer than 16
+credits in use. Issue does not wait for a credit, and the block gives one
+beam sample a cycle. The sequencer issues the first word of the next
+buffered frame in the cycle after the last word of the previous one, and no
+cycle is lost at a beam or frame boundary. The input needs 64 of the 144
+cycles of a frame, and the 16 frame slots keep the sequencer supplied while
+configuration packets take input cycles.
+
+The figure is measured at the ports, from the first beam sample of the
+second frame to the first beam sample of the frame after the last one
+measured, over at least 16 frames, with ``beam_out_ready`` held high. It is
+the number of weight words in the measured frames divided by the cycles in
+that window, and it must be at least 0.97. Filling and draining the pipeline
+take about 79 cycles, which is why they are left out of the window. Counted
+from the first input beat, 4 frames would read 4 x 144 / (4 x 144 + 79) =
+0.88 and 16 frames 0.967.
+
+6. Verification and sign-off
+============================
+
+A Python reference model is written from this specification and the
+Chukar-BFN Interface before the RTL. A self-checking SystemVerilog
+testbench, written from the same documents separately from the RTL, compares
+the RTL with the model bit for bit. Its sustained workload run prints
+``FIGURE groups_per_cycle`` and gives the activity for the power figure.
+
+Sign-off is the ``signoff`` command with the block's configuration and the
+locked limits. The project's scripts cover the scan shift simulation
+through every chain, a four-state reset simulation, and a floorplan check of
+the starting utilization, outline, keep-outs, pin sides, macro orientation,
+chains and routing layers. The Chukar-BFN Design Review gives the test or run
+that covers each case found in review.
+
+7. Flow and hand-off views
+==========================
+
+The flow is one Yosys script and one OpenROAD script for each stage, driven
+by make, with a checkpoint after each stage: synthesis, floorplan (scan
+replacement, macros, pins, grid), placement (global placement, scan
+stitching, spare cells, detailed placement), clock tree, routing and
+finishing (fill, GDS). ECO scripts work on the routed database. Timing is
+repaired at the slow and fast corners together, with the thread count fixed.
+
+Make builds the views of Table 13 from the routed database for
+chip integration.
+
+Table 13. Hand-off views.
+
+=========  ==============================================  ================================
+View       Contents                                        Variants
+=========  ==============================================  ================================
+GDS        Layout of the block with the SRAM and           one
+           standard-cell layouts merged, and fill
+LEF        Outline, signal pins on Metal3 and Metal4,      one
+           supply pins on TopMetal1, obstructions on
+           Metal1 to TopMetal1
+Liberty    Timing model at the ports, ``func`` mode        slow (1.08 V, 125 C), typical
+                                                           (1.2 V, 25 C), fast (1.32 V,
+                                                           -40 C)
+Netlist    Gate-level Verilog with scan, after the last    one
+           ECO
+SPEF       Extracted parasitics of the routed block        one for each RC corner
+SDC        Clocks, port budgets and case analysis          ``func`` and ``shift``
+=========  ==============================================  ================================
+
+8. Integration notes
+====================
+
+The block is placed R0 between the channelizer and the beam router, with the
+feed pins facing the channelizer and the beam pins facing the beam router.
+Over the block the chip may route on TopMetal2 only.
+
+The block's supply pins are its TopMetal1 stripes, which run north to south.
+The chip's TopMetal2 straps run east to west across them. The static drop
+check assumes one VDD strap and one VSS strap every 100 um, with the VDD
+straps at y = 25 + 100 n um and the VSS straps at y = 75 + 100 n um from the
+south edge of the block (n = 0 to 6), and it feeds the grid at each
+crossing of a TopMetal1 stripe with a strap of its net. A wider strap pitch
+on the chip raises the drop and needs the check to be run again. The 36 mV
+limit covers the drop inside the block from those crossings. The chip's drop
+down to its straps adds to it and must be budgeted by the chip.
+
+The channelizer and the beam router are reset with the block, by the same
+``rst_n`` asserted for at least 4 cycles with the clock running. They are
+assumed to enter reset within two cycles of its assertion (section 3.2).
+SRAM contents are undefined after reset. The chip must write the weights and
+the control registers again before it sends frames.
+
+``scan_en`` must be driven from the falling edge of ``clk`` and reach the
+block between 0 ns and 2.0 ns after that edge, as timed in the ``shift``
+mode. ``scan_mode`` is held high for the whole test, and ``rst_n`` is
+asserted after scan mode ends.
