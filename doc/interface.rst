@@ -240,8 +240,8 @@ are taken from its bank's control register when its first word issues. A
 frame whose list length is 0 is released without output and counted as
 issued.
 
-After a SWAP, a WEIGHT, CONTROL or SWAP packet is held, with
-``feed_in_ready`` low, until no frame slot and no word in the pipeline ahead
+After a SWAP, a WEIGHT, CONTROL or SWAP packet is held, with the input
+stream stopped (section 6), until no frame slot and no word in the pipeline ahead
 of the feed address stage carries the old active bank. The result at the
 ports is therefore the same as if every frame were processed completely before
 the next beat of the input stream.
@@ -260,9 +260,9 @@ Case                                     Outcome
 Feed slot write and read                 A slot is free, filling or full. A frame claims a free slot at its
                                          first beat. The slot becomes full when beat 64 is written, or free
                                          again if the frame is dropped. A full slot is freed after its last
-                                         read. ``feed_in_ready`` is low at a frame boundary unless a free slot
-                                         other than the one being filled exists, so a read and a write never
-                                         meet on one slot.
+                                         read. A frame's first beat proceeds only when a free slot other than the
+                                         one being filled exists, so a read and a write never meet on one
+                                         slot.
 Two terms on one feed bank               Section 3.3.
 WEIGHT after SWAP on the old bank        Section 4: the packet is held.
 Empty list                               The frame is released without output and counted as issued.
@@ -276,10 +276,15 @@ Second STATUS while one is pending       The ingest stalls with the header until
 6. Flow control
 ===============
 
-``feed_in_ready`` is a flip-flop beside its pin. It is low during reset and
-for two cycles after release, while a packet is held (section 4), while a
-second STATUS waits, and at a frame boundary when no free slot is available.
-Otherwise the block accepts one beat a cycle.
+``feed_in_ready`` is a flip-flop beside its pin, and every input beat is
+taken into an input register before it is decoded. The block therefore
+learns that a beat must wait only after accepting it. Such a beat (a held
+WEIGHT, CONTROL or SWAP, a second STATUS, or the first beat of a frame when no
+slot is free) is kept in the input register, at most one more beat is taken
+into a skid register, and ``feed_in_ready`` falls. It rises again when the
+waiting beat proceeds. No beat is lost or reordered. ``feed_in_ready`` is also
+low during reset and for two cycles after release. Otherwise the block
+accepts one beat a cycle.
 
 ``beam_out_ready`` acts in the cycle in which it is sampled. The block issues
 one weight word a cycle while a complete frame is buffered, its list is not
