@@ -15,20 +15,61 @@
     "rtl/chukar_bfn.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.27, "target_ns": 7.27}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "chukar_bfn_tb",
-    "files": ["tb/chukar_bfn_tb.sv"],
+    "files": [
+      "tb/chukar_bfn_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=random +input=random +output=random +seed=1",
+      "+test=random +input=full +output=pulses +seed=2",
+      "+test=oneword",
+      "+test=backpressure +input=random +output=pulses +seed=3",
+      "+test=swaps",
+      "+test=malformed +input=random +output=random +seed=4",
+      "+test=arith +input=random +output=random +seed=5",
+      "+test=status +input=random +output=random +seed=6",
+      "+test=reset +input=random +output=random +seed=7",
+      "+test=reset +input=full +output=pulses +seed=8",
+      "+test=fill +output=random +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/chukar_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_groups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_groups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
