@@ -351,7 +351,9 @@ module chukar_ingest (
 
   // The word register drives the weight SRAM inputs directly. The next
   // WEIGHT can change it no earlier than the edge at which the SRAM takes
-  // the previous word.
+  // the previous word. Each beat's slice is written by a case item, since
+  // the Yosys front end kept only the first slice of an indexed part-select
+  // write here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_write      <= 1'b0;
@@ -366,8 +368,14 @@ module chukar_ingest (
   always_ff @(posedge clk) begin
     if (take && header && op_weight)
       weight_write_address <= input_data[7:0];
-    if (take && continues_packet)
-      weight_word[32*beat_count[1:0] +: 32] <= input_data;
+    if (take && continues_packet) begin
+      case (beat_count[1:0])
+        2'd0:    weight_word[31:0]   <= input_data;
+        2'd1:    weight_word[63:32]  <= input_data;
+        2'd2:    weight_word[95:64]  <= input_data;
+        default: weight_word[127:96] <= input_data;
+      endcase
+    end
   end
 
   // ---------------------------------------------------------------------------
