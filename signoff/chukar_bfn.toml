@@ -39,3 +39,51 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous assertion, release through the two-stage synchronizer"
+
+# Port budgets the specification sets beside the locked ones: scan ports at
+# half the shift cycle, scan_en from the falling edge, and the functional
+# ports in shift mode at their functional budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "feed_in_ready"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "beam_out_ready"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "feed_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "beam_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]

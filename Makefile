@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# Makefile : block build from RTL to placed checkpoint
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN   ?= chukar_bfn
+BUILD    ?= build/$(DESIGN)
+THREADS  ?= 8
+SETTINGS ?= flow/settings.tcl
+PYTHON   ?= python3
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FLOW_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
+OPENROAD  = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-case signoff-early clean
+
+all: place
+
+# ============================================================================
+# Stages
+# ============================================================================
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl \
+	    > $(BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(BUILD)/logs/1_synth.log; exit 1; }
+	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.rpt | head -4
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/wire_rc.tcl \
+                      flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+
+# ============================================================================
+# Checks
+# ============================================================================
+check-floorplan: $(BUILD)/3_place.odb
+	$(FLOW_ENV) SETTINGS=$(SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# A settings file off the specification's utilization must be refused.
+check-floorplan-case: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/logs
+	! $(FLOW_ENV) SETTINGS=tests/cases/settings_utilization_60.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_case.log 2>&1
+	grep "^FAIL  settings: starting utilization 60.0 %" $(BUILD)/logs/check_floorplan_case.log
+
+signoff-early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
+
+clean:
+	rm -rf $(BUILD)

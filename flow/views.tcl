@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# views.tcl : hand-off views of one corner
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/backend_settings.tcl
+set build_dir $::env(BUILD_DIR)
+set corner    $::env(CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Read
+# ============================================================================
+# One corner a session: with several loaded, the timing model of the fast
+# corner takes the slow clock to output, which hides hold misses above.
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+
+switch $corner {
+    slow {
+        read_liberty $stdcell_slow_lib
+        foreach lib $sram_slow_libs {
+            read_liberty $lib
+        }
+    }
+    fast {
+        read_liberty $stdcell_fast_lib
+        foreach lib $sram_fast_libs {
+            read_liberty $lib
+        }
+    }
+    default {
+        error "views: no corner named $corner"
+    }
+}
+
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# The model must not carry the input driving cell, which the level above
+# supplies, so the inputs are driven ideally here.
+set_drive 0 [all_inputs]
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# The kit's extraction rules hold one nominal model, scaled to the corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+adjust_rc -res_factor $rc_scale($corner) -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
+write_spef $views_dir/${design_name}_$corner.spef
+read_spef $views_dir/${design_name}_$corner.spef
+
+# ============================================================================
+# Timing model
+# ============================================================================
+# The model counts from the clock pin, so the source latency is left out.
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
+    $views_dir/${design_name}_$corner.lib
+
+set report $views_dir/${design_name}_$corner.timing.rpt
+file delete $report
+foreach command {
+    {report_worst_slack -max -digits 3}
+    {report_tns -max -digits 3}
+    {report_worst_slack -min -digits 3}
+    {report_tns -min -digits 3}} {
+    tee -file $report -append $command
+}
+
+# ============================================================================
+# Abstract, netlist and constraints
+# ============================================================================
+# These do not depend on the corner and are written with the slow one.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+    write_verilog -remove_cells $finish_fill_cells $views_dir/$design_name.v
+    file copy -force $build_dir/6_final.sdc $views_dir/$design_name.sdc
+}

@@ -1,0 +1,94 @@
+// ----------------------------------------------------------------------------
+// scan_shift_tb.sv : shift test through every scan chain
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS         = 8;
+  localparam int HALF_PERIOD_NS = 10;
+
+  logic                clk = 1'b0;
+  logic                rst_n;
+  logic                scan_en;
+  logic                scan_mode;
+  logic [CHAINS-1:0]   scan_in;
+  wire  [CHAINS-1:0]   scan_out;
+
+  // Chain lengths, cycle count, the netlist's instance and its SRAM enables,
+  // written by the runner. Inputs other than these are held low.
+  `include "scan_shift_design.svh"
+
+  always #(HALF_PERIOD_NS) clk = ~clk;
+
+  // SRAM enables while shifting, at the rising edge where the macros take them
+  int men_errors = 0;
+
+  always @(posedge clk) begin
+    if (scan_en && sram_men != '0) begin
+      if (men_errors < 10) $display("FAIL: SRAM enable high while shifting, enables %b at %0t", sram_men, $time);
+      men_errors++;
+    end
+  end
+
+  // Shift
+  logic [CHAINS-1:0] shifted_in [CYCLES];
+  logic [31:0]       lfsr [CHAINS];
+  int                bit_errors [CHAINS];
+  int                checked [CHAINS];
+  int                total_errors;
+
+  initial begin
+    for (int c = 0; c < CHAINS; c++) begin
+      lfsr[c] = 32'h1 + 32'h9e37_79b9 * (c + 1);
+      bit_errors[c] = 0;
+      checked[c] = 0;
+    end
+    $timeformat(-9, 0, " ns", 0);
+    scan_mode = 1'b1;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    scan_en = 1'b1;
+
+    // Bit n enters at the rising edge after falling edge n and is seen at
+    // scan_out at falling edge n + LENGTH.
+    for (int n = 0; n < CYCLES; n++) begin
+      if (n > 0) @(negedge clk);
+      for (int c = 0; c < CHAINS; c++) begin
+        if (n >= LENGTH[c]) begin
+          checked[c]++;
+          if (scan_out[c] !== shifted_in[n - LENGTH[c]][c]) begin
+            if (bit_errors[c] < 5) begin
+              $display("FAIL: chain %0d bit %0d: scan_out %b, shifted in %b", c, n - LENGTH[c],
+                       scan_out[c], shifted_in[n - LENGTH[c]][c]);
+            end
+            bit_errors[c]++;
+          end
+        end
+        lfsr[c] = {lfsr[c][30:0], lfsr[c][31] ^ lfsr[c][21] ^ lfsr[c][1] ^ lfsr[c][0]};
+        shifted_in[n][c] = lfsr[c][0];
+      end
+      scan_in = shifted_in[n];
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    @(negedge clk);
+
+    total_errors = men_errors;
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("chain %0d  length %0d  bits checked %0d  errors %0d", c, LENGTH[c], checked[c], bit_errors[c]);
+      total_errors += bit_errors[c];
+      if (checked[c] <= LENGTH[c]) total_errors++;
+    end
+    $display("SRAM enables checked %0d, high while shifting %0d", MEN_COUNT, men_errors);
+    if (total_errors == 0) $display("SCAN SHIFT PASS");
+    else $display("SCAN SHIFT FAIL");
+    $finish;
+  end
+
+endmodule
