@@ -15,7 +15,8 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 OPENROAD  = openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-case signoff-early clean
+.PHONY: all synth floorplan place check-floorplan check-floorplan-case signoff-early clean \
+        model-test cases-check function mutants reset-check scan-check ci
 
 all: place
 
@@ -56,6 +57,40 @@ check-floorplan-case: $(BUILD)/3_place.odb
 
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
+
+# ============================================================================
+# Verification
+# ============================================================================
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+cases-check:
+	$(PYTHON) tests/cases/generate.py --check
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out build/ci/function
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/ci/mutants
+
+# The reset check must pass on the RTL and fail, with exit code 1, on each mutant.
+reset-check:
+	tests/reset/run_reset_xcheck.sh
+	tests/reset/run_reset_xcheck.sh --mutate; test $$? -eq 1
+	tests/reset/run_reset_xcheck.sh --mutate=credits; test $$? -eq 1
+
+# The shift test must pass on the placed design and fail on each kept bad case.
+scan-check: $(BUILD)/3_place.odb
+	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/3_place.odb --chains $(BUILD)/scan_chains.txt --threads 4
+	for c in swap cut enable; do \
+	    $(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/3_place.odb --chains $(BUILD)/scan_chains.txt \
+	        --case tests/cases/scan_$$c.txt --expect-fail --threads 4 || exit 1; \
+	done
+
+# The landing checks, in the order the README gives
+ci: model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case scan-check signoff-early
 
 clean:
 	rm -rf $(BUILD)
