@@ -89,8 +89,19 @@ scan-check: $(BUILD)/3_place.odb
 	        --case tests/cases/scan_$$c.txt --expect-fail --threads 4 || exit 1; \
 	done
 
-# The landing checks, in the order the README gives
-ci: model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case scan-check signoff-early
+# The landing checks, each run even when an earlier one fails
+CI_STEPS = model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case \
+           scan-check signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)
