@@ -776,6 +776,13 @@ def conflict_list(rng):
         (2, 6, 10, 14),      # four terms on bank 2
         (3, 7, 1, 5),        # two pairs
         (63, 62, 61, 60),    # no conflict
+        (13, 2, 1, 7),       # term 0 shares bank 1 with term 2
+        (11, 0, 15, 7),      # term 0 shares bank 3 with terms 2 and 3
+        (1, 4, 8, 6),        # term 0 alone on bank 1, bank 0 shared
+        (7, 10, 14, 0),      # term 0 alone on bank 3, bank 2 shared
+        (4, 8, 2, 1),        # term 3 alone on bank 1, bank 0 shared
+        (6, 10, 3, 9),       # term 3 alone on bank 1, bank 0 unread
+        (15, 3, 7, 13),      # term 3 alone on bank 1, three terms on bank 3
     ]
     for index, feeds in enumerate(patterns):
         terms = [(feed, rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for feed in feeds]
@@ -808,6 +815,22 @@ def case_arithmetic():
 # ----------------------------------------------------------------------------
 # Status reads
 # ----------------------------------------------------------------------------
+
+COUNTER_FRAMES = 260
+COUNTER_WORDS  = 66
+
+
+def counter_list():
+    # One cluster cut by the list end, whose first word has four terms on
+    # bank 0. Each group adds about 2^25 on the I rail, so the last two
+    # groups saturate the accumulator and the beam saturates.
+    weight = LARGE_WEIGHTS[("i", 1)]
+    terms = [(feed, weight[0], weight[1]) for feed in (4, 8, 12, 16)]
+    words = [raw_word(terms, 61, False)]
+    terms = [(feed, weight[0], weight[1]) for feed in MAXIMUM_FEEDS]
+    words += [pack_weight_word(terms, 61, False) for _ in range(COUNTER_WORDS - 1)]
+    return words
+
 
 def case_status():
     case = Case("status", 808)
@@ -845,6 +868,19 @@ def case_status():
     case.frame()
     case.status()
     case.frame()
+    case.status()
+
+    # every counter past 256, so that its bit 8 is read back
+    case.load(counter_list(), shift=0)
+    for index in range(COUNTER_FRAMES):
+        case.frame([MAXIMUM_SAMPLE] * 64)
+
+        # a one-beat frame and an unknown opcode, both dropped
+        case.send([(0, 1, rng.getrandbits(32))])
+        opcode = rng.choice((0, 5, 8, 15))
+        case.send([(1, 1, (opcode << 28) | rng.getrandbits(28))])
+        if index % 64 == 63:
+            case.status()
     case.status()
     case.finish()
     return case
@@ -905,6 +941,23 @@ def case_reset():
         case.frame()
         case.frame()
         case.status()
+
+    # zero to four cycles after a frame's 64th beat, with the frame in
+    # slot 0 or slot 2
+    for frames in (1, 3):
+        for delay in range(5):
+            case.reset(4)
+            if frames > 1:
+                reload()
+            for _ in range(frames):
+                case.frame()
+            case.idle(delay)
+            case.reset(4)
+            case.status()
+            reload()
+            for _ in range(frames + 1):
+                case.frame()
+            case.status()
 
     # during a status packet and a stalled output
     case.frame()
