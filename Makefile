@@ -16,7 +16,7 @@ FLOW_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 OPENROAD  = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-case signoff-early clean \
-        model-test cases-check function mutants reset-check scan-check ci
+        model-test cases-check function mutants reset-check scan-check ci signoff
 
 all: place
 
@@ -102,6 +102,18 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include flow/backend.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The whole build from a clean checkout, the sign-off command, then the
+# project's own checks on the final database.
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory reset-check check-floorplan
+	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt --threads 4
 
 clean:
 	rm -rf $(BUILD)

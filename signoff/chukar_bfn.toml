@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # chukar_bfn.toml : sign-off configuration of the block
 # ----------------------------------------------------------------------------
-include = "signoff/chukar_bfn.limits.toml"
+include = ["signoff/chukar_bfn.limits.toml", "signoff/chukar_bfn_power.toml"]
 design = "design.json"
 patience = 4
 
