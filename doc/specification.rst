@@ -39,11 +39,11 @@ Scan shift clock                 50 MHz (20 ns)         target
 Lanes (``LANES``)                4                      design
 Cycles per frame, 48 x 12        144                    derived, section 5.6
 Sustained groups per cycle       at least 0.97          target
-Placed standard cells            about 31,000           estimate, section 5.2
+Placed standard cells            about 35,500           measured, section 5.2
 SRAM macros                      8                      design
-Core                             3,120 x 693 um         estimate, section 5.1
+Core                             3,181 x 707 um         RTL freeze, section 5.1
 Starting utilization             53 %                   target
-Power at the typical corner      120 mW                 estimate, section 5.5
+Power at the typical corner      65.9 mW                measured, section 5.5
 Static drop per rail             at most 36 mV (3 %)    target
 ===============================  =====================  =======================
 
@@ -213,8 +213,9 @@ counters.
 
 The block has full scan in eight chains. Scan flip-flops replace the
 flip-flops at the floorplan stage, and the chains are stitched after global
-placement. About 2,500 flip-flops give chains of about 313, which take
-313 x 20 ns = 6.3 us to load at 50 MHz (estimate).
+placement. The 3,010 scan flip-flops give chains of 376 and 377, which take
+377 x 20 ns = 7.5 us to load at 50 MHz. The two flip-flops of the reset
+synchronizer are not scanned.
 
 ``scan_mode`` is high for the whole test. In scan mode the reset
 synchronizer is bypassed and the internal reset follows ``rst_n``. The SRAM
@@ -347,11 +348,42 @@ core outside the macros on average, but the centre of the band is denser.
 The outline is fixed at RTL freeze from the measured area of the trial
 synthesis, and these figures are the estimate that it starts from.
 
+The RTL is frozen at the state measured in Table 10, taken from the
+floorplan checkpoint of the full flow run of 2026-12-23. The outline in the
+table is final and never grows. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+Table 10. Outline at RTL freeze.
+
+====================================  ==============================
+Item                                  Measured
+====================================  ==============================
+Standard cells after synthesis        390,462 um2
+Standard cells after scan             434,195 um2
+Macros                                757,789 um2
+Starting utilization                  53.00 %
+Core                                  3,181.44 x 706.86 um, 2,248,833 um2
+Die                                   3,191.04 x 714.42 um, 2,279,741 um2
+Aspect ratio of the core              4.50
+Channels                              206.82 um, north and south
+====================================  ==============================
+
+Synthesis came out 11 % above the area estimate, mostly from 3,012
+flip-flops against the 2,500 planned, and the core is 4 % larger than the
+estimate in Table 9.
+
 5.2 Cells
 ---------
 
-The estimate is 25,000 to 27,000 cells after synthesis and about 31,000
-placed, with scan, the clock tree, tie cells and hold buffers. About 1,840
+The estimate was 25,000 to 27,000 cells after synthesis and about 31,000
+placed, with scan, the clock tree, tie cells and hold buffers. The full flow
+run of 2026-12-23 measured 30,449 cells after synthesis, of which 3,012 are
+flip-flops and 4,546 are tie cells, and 35,560 placed cells without fill
+after the clock tree, repair and routing. Every flip-flop of the kit has a
+reset pin, so each of the about 3,000 flip-flops without a reset takes a tie
+cell of its own. ``LANES`` = 4 is the only value that keeps the specified
+memories, so the planned size is corrected to about 35,500 placed cells, and
+no function is added or removed to reach a count. About 1,840
 SRAM inputs are tied (BIST, byte masks, the unused side of each two-port
 macro, the delay selects). Their tie cells are placed beside the SRAM pins
 within the fanout limit and are counted in these figures.
@@ -428,6 +460,12 @@ The power estimate is 120 mW at the typical corner (1.2 V, 25 C) with the
 activity of the sustained workload, about 100 mA on each rail. The static
 drop limit of 3 % per rail is 0.03 x 1.2 V = 36 mV. The drop is measured at
 that power with the feed points of section 8.
+
+The sign-off run of 2026-12-23 measured 65.9 mW on the workload at the
+typical corner, of which 23.2 mW is in the SRAMs and 12.3 mW in the clock
+network, and a static drop of 0.74 mV (0.06 %) with the 441 feed points of
+each rail that section 8 gives. The figure rests on the SRAMs' Liberty power
+tables.
 
 5.6 Throughput
 --------------
