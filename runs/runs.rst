@@ -1,0 +1,17 @@
+===========
+Run Table
+===========
+
+Each row is one run of the flow. Slack is in ns at the slow corner for setup
+and the worst corner for hold, overflow is that of global routing, and DRC is
+the count of the router's checker and the kit's deck. Area is the standard
+cell area without fill. The records named in the last column give the cause
+and the fix.
+
+=================  ==========  ==========  ========  ========  ========  ========  ============  ====================
+Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
+=================  ==========  ==========  ========  ========  ========  ========  ============  ====================
+place, first       placement   -7.689      -20.738   n/a       n/a       n/a       434,195       place_first.rst
+place, 49543d4     placement   -0.044      -0.044    n/a       0 trial   n/a       434,195       place_first.rst
+full, 2026-12-23   sign-off    +0.048      0         -0.201    0         0, 0      497,960       signoff_first.rst
+=================  ==========  ==========  ========  ========  ========  ========  ============  ====================
