@@ -10,31 +10,39 @@ two banks of weight lists.
 
 ![Routed layout of chukar_bfn](doc/images/chukar_bfn_routed.png)
 
-The routed design, 3,191 x 714 um: SRAM rows along the north and south edges,
-logic band between them, channels at the centre (run 2026-12-23 full flow,
-commit of this README).
+The routed design, 3,191 x 714 um, from the full flow run of 2026-12-23: SRAM
+rows along the north and south edges (weight macros at the ends, feed macros
+beside the centre channels), the logic band between them.
 
-**Status: not signed off.** The design has been taken from RTL to GDS; the
-sign-off run's open items are listed in `signoff/pending` and in the table
-below.
+**Status: not signed off.** The design has been taken from RTL to GDS and
+through a full sign-off run, which passed 26 checks and failed on hold at the
+SRAM inputs, one clock leaf's slew and one shift-mode fanout (table below).
 
 ## Targets and results
 
-Each figure names the run that measured it; the runs are described in `runs/`.
+The figures come from the full flow and sign-off run of 2026-12-23 on the
+frozen RTL (commit 49543d4), recorded in `runs/signoff_first.rst`, except
+where another run is named.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5 % | 7.27 ns, setup slack >= 0 | routed WNS -0.050 ns (flow's own timing, before sign-off extraction) | full flow 2026-12-23 |
-| Hold, fast corner | slack >= 0 | routed WNS -0.010 ns before repair, +0.028 ns after | full flow 2026-12-23 |
-| Scan shift clock | 20 ns | not yet judged by sign-off | |
-| Sustained workload | >= 0.97 groups per cycle | 1.000 | bench `+test=workload` |
-| Starting utilization | 53 % | 53.00 % | floorplan check |
-| Outline, aspect | about 4.5 to 1 | core 3181.44 x 706.86 um, 4.50 | floorplan report |
-| Placed cells | about 31,000 (plan estimate) | 35,560 without fill | full flow 2026-12-23 |
-| Static IR drop | <= 3 % per rail | not yet judged | |
-| Bench | every run passes | 12 of 12 | `make function` |
-| Coverage | 90 % lines and branches | passes | `make function` |
-| Mutants | 26 of 30, 14 of 20 control | passes, 3 survivors | `make mutants` |
+| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.394 ns (func), +0.048 ns (shift) | met |
+| Hold at slow and fast | slack >= 0 | -0.201 ns, weight SRAM data inputs | open |
+| Scan shift clock | 20 ns | shift mode timed, setup met | hold open as above |
+| Clock slew at typical | <= 150 ps | 175 ps on 4 pins of one gated leaf | open |
+| Fanout and capacitance | <= 8, Liberty limits | one scan-enable buffer at 9 in shift mode | open |
+| Sustained workload | >= 0.97 groups per cycle | 1.000 | met |
+| Starting utilization | 53 % | 53.00 % | met |
+| Outline (RTL freeze) | about 4.5 to 1 | core 3,181.44 x 706.86 um, 4.50 | fixed |
+| Static IR drop | <= 3 % per rail | 0.06 % (0.74 mV) at 65.9 mW | met |
+| Placed cells | about 35,500 (corrected plan) | 35,552 | met |
+| DRC and LVS | no marker | 0 (main and extra rules), LVS clean | met |
+| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, shown equivalent at the ports | met |
+| Equivalence and RTL match | proved | pass; 290 of 11,492 points by random cycles | met |
+
+The RTL is frozen. The outline above is final; later RTL changes need a
+reason from a report, a review or a failing test. Open items stand with their
+figures in `signoff/pending`.
 
 ## Layout of the repository
 
