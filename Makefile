@@ -110,10 +110,10 @@ include flow/backend.mk
 # ============================================================================
 # The whole build from a clean checkout, the sign-off command, then the
 # project's own checks on the final database.
-signoff: gds views
+signoff: eco-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory reset-check check-floorplan
-	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt --threads 4
+	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/6_1_eco.odb --chains $(BUILD)/scan_chains.txt --threads 4
 
 clean:
 	rm -rf $(BUILD)

@@ -17,7 +17,7 @@ BACKEND_GDS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 BACKEND_TCL  := flow/settings.tcl flow/backend_settings.tcl flow/corner_rc.tcl constraints/func.sdc
 
-.PHONY: cts route finish gds pictures views eco
+.PHONY: cts route finish gds pictures views eco eco-gds
 
 # ============================================================================
 # Stages
@@ -81,3 +81,9 @@ eco: $(BUILD)/6_1_eco.odb
 $(BUILD)/6_1_eco.odb: $(VIEWS) flow/eco.tcl $(BACKEND_TCL)
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_1_eco.log
+
+eco-gds: $(BUILD)/6_1_eco.gds
+
+$(BUILD)/6_1_eco.gds: $(BUILD)/6_1_eco.odb flow/stream_gds.py
+	$(KLAYOUT_PY) flow/stream_gds.py --def $(BUILD)/6_1_eco.def --top $(DESIGN) \
+	    --lef $(BACKEND_LEFS) --gds $(BACKEND_GDS) --map $(KIT_TECH)/sg13g2.map --out $@

@@ -22,6 +22,14 @@ set cts_cluster_size        8
 set cts_cluster_diameter    50
 set cts_buffer_distance     100
 
+# Registers farther than this from their leaf buffer get their own (um)
+set cts_leaf_reach          150
+set cts_leaf_buffer         sg13g2_buf_4
+
+# A gated group that arrives earlier than the free registers by more than
+# this is delayed at its gate (ns, slow corner)
+set cts_gate_tolerance      0.06
+
 # SRAM clock advance over the mean register arrival at the slow corner
 set cts_sram_advance        0.70
 set cts_sram_tolerance      0.06
@@ -34,7 +42,7 @@ set cts_sram_leaf_offset    12
 
 # Timing repair after the tree
 set repair_setup_margin     0.00
-set repair_hold_margin      0.04
+set repair_hold_margin      0.05
 set repair_dont_use {
     sg13g2_sighold
     sg13g2_antennanp

@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 # Values per micron are the kit's correlation for OpenROAD, scaled by corner.
 # Metal1 carries a token capacitance because its fitted value is negative.
+# Clock nets take the mean of Metal4 and Metal5, which read the extracted
+# tree of the first routed layout within 30 ps. The kit's clock value read the
+# register tree 0.55 ns late, which cost the SRAM clock 0.27 ns of its advance.
 
 set layer_rc {
     Metal1 8.54576e-03 1e-10
@@ -31,5 +34,5 @@ foreach corner {slow fast} {
     set_wire_rc -corner $corner -signal \
         -resistance [expr {2.07259e-03 * $scale}] -capacitance [expr {1.73072e-04 * $scale}]
     set_wire_rc -corner $corner -clock \
-        -resistance [expr {2.48603e-03 * $scale}] -capacitance [expr {1.44812e-04 * $scale}]
+        -resistance [expr {0.658e-03 * $scale}] -capacitance [expr {1.26e-04 * $scale}]
 }

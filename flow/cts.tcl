@@ -133,6 +133,60 @@ clock_tree_synthesis \
     -distance_between_buffers $cts_buffer_distance \
     -repair_clock_nets
 
+# The tree builder stops splitting a region at eight sinks however far apart
+# they are, so a sparse gated group can end on a leaf net a millimetre long.
+# Registers beyond the reach of their leaf buffer get a buffer of their own
+# beside them, one for each group of them that lies within that reach.
+set reach [expr {round($cts_leaf_reach * $dbu)}]
+set leaf_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set far {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock] ||
+                  [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set leaf 0
+        }
+    }
+    if {!$leaf || $driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far [list $x $y [pin_name $iterm]]
+        }
+    }
+    set group {}
+    foreach load [concat [lsort -integer -index 0 $far] {{end}}] {
+        if {[llength $group] && ([lindex $load 0] eq "end" ||
+                                 [lindex $load 0] - [lindex $group 0 0] > $reach)} {
+            set xs {}
+            set ys {}
+            set pins {}
+            foreach member $group {
+                lassign $member x y pin
+                lappend xs $x
+                lappend ys $y
+                lappend pins $pin
+            }
+            set center_x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+            set center_y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+            insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins \
+                -location [list $center_x $center_y] -buffer_name clock_leaf_buffer_[incr leaf_count]
+            set group {}
+        }
+        if {[lindex $load 0] ne "end"} {
+            lappend group $load
+        }
+    }
+}
+puts "leaf buffers for distant registers: $leaf_count"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -158,7 +212,6 @@ foreach pin [sta::all_registers -clock_pins] {
         lappend free_pins $name
     }
 }
-set gated_count [llength $gated_pins]
 lassign [arrival_spread $free_pins slow] free_count free_min free_mean free_max
 puts [format "free registers: %d, %.3f to %.3f, mean %.3f ns" $free_count $free_min $free_max $free_mean]
 
@@ -170,7 +223,7 @@ foreach gate $gates {
         lassign [arrival_spread $pins slow] count group_min group_mean group_max
         puts [format "gate %s: %d registers, %.3f to %.3f, mean %.3f ns" \
             $gate_name $count $group_min $group_max $group_mean]
-        if {$free_mean - $group_mean <= $cts_sram_tolerance} {
+        if {$free_mean - $group_mean <= $cts_gate_tolerance} {
             break
         }
         set gate_pin [get_pins $gate_name/CLK]
@@ -195,12 +248,12 @@ set branch_count 0
 
 proc branch_buffer {x y} {
     global block db dbu branch_count cts_sram_buffer
-    set name sram_clock_[incr branch_count]
-    set inst [odb::dbInst_create $block [$db findMaster $cts_sram_buffer] $name]
+    incr branch_count
+    set inst [odb::dbInst_create $block [$db findMaster $cts_sram_buffer] sram_clock_buffer_$branch_count]
     set master [$inst getMaster]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block sram_clock_$branch_count]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $inst
@@ -289,7 +342,7 @@ set sram_root [odb::dbInst_create $block [$db findMaster $cts_sram_buffer] sram_
 $sram_root setLocation $root_x $root_y
 $sram_root setPlacementStatus PLACED
 [$sram_root findITerm A] connect $clock_net
-set sram_root_net [odb::dbNet_create $block sram_clock_root]
+set sram_root_net [odb::dbNet_create $block sram_clock_0]
 $sram_root_net setSigType CLOCK
 [$sram_root findITerm X] connect $sram_root_net
 
@@ -358,7 +411,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
+# The scan enable is a constant in this mode, and repair passes over constant
+# nets, so it is lifted while the electrical limits are repaired. The scan
+# enable tree is timed in shift mode.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -hold \
     -setup_margin $repair_setup_margin \
@@ -395,6 +453,11 @@ foreach corner {slow fast} {
 }
 
 tee -file $report -append {puts "clock arrival (ns)      count      min    mean     max"}
+set worst_slew 0.0
+foreach name [concat $register_pins $sram_pin_names] {
+    set worst_slew [expr {max($worst_slew, [get_property [get_pins $name] slew_max])}]
+}
+lappend summary [format "worst clock pin slew over both corners %6.3f" $worst_slew]
 foreach line $summary {
     tee -file $report -append [list puts $line]
 }
@@ -406,6 +469,7 @@ foreach command [list \
     {report_design_area} \
     [list report_checks -path_delay max -scenes slow -from $srams -format full_clock_expanded -digits 3] \
     [list report_checks -path_delay max -scenes fast -from $srams -digits 3] \
+    [list report_checks -path_delay max -scenes slow -to $srams -format full_clock_expanded -digits 3] \
     [list report_checks -path_delay min -scenes slow -to $srams -format full_clock_expanded -digits 3] \
     [list report_checks -path_delay min -scenes fast -to $srams -format full_clock_expanded -digits 3] \
     {report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout capacitance slew} -digits 3} \

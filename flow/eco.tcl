@@ -84,6 +84,11 @@ repair_timing -setup -hold \
 detailed_placement
 check_placement
 
+# New nets have no parasitics in the files until the next extraction, so
+# these figures are optimistic on them.
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 set touched 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -114,6 +119,8 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         -output_maze $build_dir/reports/eco_maze.log \
         -verbose 1
 }
+
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 filler_placement $finish_fill_cells
 check_placement

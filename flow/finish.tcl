@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 }
 set report $build_dir/reports/finish.rpt
 file delete $report
-tee -file $report -append {puts "placed cells without fill  $cells"}
-tee -file $report -append {puts "fill cells                 $fill"}
+tee -file $report -append [list puts [format "placed cells without fill  %d" $cells]]
+tee -file $report -append [list puts [format "fill cells                 %d" $fill]]
 tee -file $report -append {report_design_area}
 tee -file $report -append {report_cell_usage}

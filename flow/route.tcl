@@ -74,7 +74,12 @@ foreach command {
 # ============================================================================
 # Each repair moves cells, so the nets that legalization touched are routed
 # again incrementally. An overflow there stops the stage too.
+# The scan enable is a constant in this mode, and repair passes over constant
+# nets, so it is lifted while the electrical limits are repaired. The scan
+# enable tree is timed in shift mode.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt

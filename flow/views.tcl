@@ -5,6 +5,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 set build_dir $::env(BUILD_DIR)
 set corner    $::env(CORNER)
+set source    [expr {[info exists ::env(VIEWS_SOURCE)] ? $::env(VIEWS_SOURCE) : "6_final"}]
 set views_dir $build_dir/views
 file mkdir $views_dir
 set_thread_count $::env(THREADS)
@@ -38,13 +39,9 @@ switch $corner {
     }
 }
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/$source.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-
-# The model must not carry the input driving cell, which the level above
-# supplies, so the inputs are driven ideally here.
-set_drive 0 [all_inputs]
 
 # ============================================================================
 # Parasitics
@@ -57,23 +54,36 @@ write_spef $views_dir/${design_name}_$corner.spef
 read_spef $views_dir/${design_name}_$corner.spef
 
 # ============================================================================
+# Timing on extracted parasitics
+# ============================================================================
+set_propagated_clock [all_clocks]
+set srams  [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set report $views_dir/${design_name}_$corner.timing.rpt
+file delete $report
+foreach command [list \
+    {report_worst_slack -max -digits 3} \
+    {report_tns -max -digits 3} \
+    {report_worst_slack -min -digits 3} \
+    {report_tns -min -digits 3} \
+    {report_checks -path_delay max -group_path_count 5 -format end} \
+    {report_checks -path_delay min -group_path_count 5 -format end} \
+    [list report_checks -path_delay max -from $srams -format end] \
+    [list report_checks -path_delay min -to $srams -format end] \
+    {report_clock_skew} \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}] {
+    tee -file $report -append $command
+}
+
+# ============================================================================
 # Timing model
 # ============================================================================
-# The model counts from the clock pin, so the source latency is left out.
-set_propagated_clock [all_clocks]
+# The model must not carry the input driving cell, which the level above
+# supplies, so the inputs are driven ideally. It counts from the clock pin,
+# so the source latency is left out.
+set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $views_dir/${design_name}_$corner.lib
-
-set report $views_dir/${design_name}_$corner.timing.rpt
-file delete $report
-foreach command {
-    {report_worst_slack -max -digits 3}
-    {report_tns -max -digits 3}
-    {report_worst_slack -min -digits 3}
-    {report_tns -min -digits 3}} {
-    tee -file $report -append $command
-}
 
 # ============================================================================
 # Abstract, netlist and constraints
@@ -82,5 +92,5 @@ foreach command {
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
     write_verilog -remove_cells $finish_fill_cells $views_dir/$design_name.v
-    file copy -force $build_dir/6_final.sdc $views_dir/$design_name.sdc
+    file copy -force $build_dir/$source.sdc $views_dir/$design_name.sdc
 }

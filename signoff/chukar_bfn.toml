@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/chukar_bfn/1_synth.v"
-odb   = "build/chukar_bfn/6_final.odb"
-gds   = "build/chukar_bfn/6_final.gds"
+odb   = "build/chukar_bfn/6_1_eco.odb"
+gds   = "build/chukar_bfn/6_1_eco.gds"
 
 # Modes
 [[mode]]
