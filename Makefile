@@ -108,12 +108,12 @@ include flow/backend.mk
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The whole build from a clean checkout, the sign-off command, then the
-# project's own checks on the final database.
+# The whole build from a clean checkout, the project's own checks on the
+# final database, then the sign-off command.
 signoff: eco-gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory reset-check check-floorplan
 	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/6_1_eco.odb --chains $(BUILD)/scan_chains.txt --threads 4
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)
