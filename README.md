@@ -14,35 +14,37 @@ The routed design, 3,191 x 714 um, from the full flow run of 2026-12-23: SRAM
 rows along the north and south edges (weight macros at the ends, feed macros
 beside the centre channels), the logic band between them.
 
-**Status: not signed off.** The design has been taken from RTL to GDS and
-through a full sign-off run, which passed 26 checks and failed on hold at the
-SRAM inputs, one clock leaf's slew and one shift-mode fanout (table below).
+**Status: not yet signed off.** The clean-checkout run passed every check of
+the sign-off command, and its verdict was FAIL only because the pending list
+still held the rows that this run closed. Those rows are removed, and the
+figures are being recorded in `runs/signoff.csv`; a run that prints SIGNOFF
+PASS has not been made yet.
 
 ## Targets and results
 
-The figures come from the full flow and sign-off run of 2026-12-23 on the
-frozen RTL (commit 49543d4), recorded in `runs/signoff_first.rst`, except
-where another run is named.
+The figures come from `make signoff THREADS=8` on a clean checkout of commit
+6b8a86f (2026-12-23), recorded in `runs/signoff_eco.rst`, unless another run
+is named. The sign-off command judged the ECO database `6_1_eco`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.394 ns (func), +0.048 ns (shift) | met |
-| Hold at slow and fast | slack >= 0 | -0.201 ns, weight SRAM data inputs | open |
-| Scan shift clock | 20 ns | shift mode timed, setup met | hold open as above |
-| Clock slew at typical | <= 150 ps | 175 ps on 4 pins of one gated leaf | open |
-| Fanout and capacitance | <= 8, Liberty limits | one scan-enable buffer at 9 in shift mode | open |
+| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.455 ns | met |
+| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +0.033 ns (scan_en from the falling edge) | met |
+| Hold at every corner, both modes | slack >= 0 | +0.017 ns (fast) | met |
+| Clock slew at typical | <= 150 ps | met (clocks check) | met |
+| Fanout, capacitance, slew | <= 8 and Liberty limits | met (electrical check) | met |
 | Sustained workload | >= 0.97 groups per cycle | 1.000 | met |
 | Starting utilization | 53 % | 53.00 % | met |
 | Outline (RTL freeze) | about 4.5 to 1 | core 3,181.44 x 706.86 um, 4.50 | fixed |
-| Static IR drop | <= 3 % per rail | 0.06 % (0.74 mV) at 65.9 mW | met |
-| Placed cells | about 35,500 (corrected plan) | 35,552 | met |
+| Static IR drop | <= 3 % per rail | 0.06 % (0.74 mV) at 65.9 mW, feed points at the chip straps | met |
+| Placed cells | about 35,500 (corrected plan) | 35,429 without fill | met |
 | DRC and LVS | no marker | 0 (main and extra rules), LVS clean | met |
-| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, shown equivalent at the ports | met |
-| Equivalence and RTL match | proved | pass; 290 of 11,492 points by random cycles | met |
+| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, shown to change no port | met |
+| Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | met |
 
 The RTL is frozen. The outline above is final; later RTL changes need a
-reason from a report, a review or a failing test. Open items stand with their
-figures in `signoff/pending`.
+reason from a report, a review or a failing test. What is still open stands
+in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -72,7 +74,17 @@ the project's sign-off and is required.
 | `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan check, scan shift simulation, early sign-off |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make gds` | clock tree, routing, finishing and GDS |
+| `make eco-gds` | the hold and setup repair round on the routed database, with extracted parasitics, and its GDS |
 | `make views` | LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make signoff` | the whole flow and a full `signoff run` |
+| `make signoff` | the whole flow, the project's own checks (reset simulation, floorplan check, scan shift simulation) and a full `signoff run` |
 
 `THREADS` sets the thread count of every tool (default 8).
+
+## Notes
+
+- The Yosys front end (`read_slang`) kept only the first slice of an indexed
+  part-select write (`weight_word[32*beat +: 32] <= ...`). The weight word is
+  therefore written by a case item per beat, and the bench on the netlist form
+  (the mutation and gate-level runs) catches such a loss.
+- Sign-off reads Liberty views of the kit's SRAMs at the slow, typical and fast
+  corners; the SRAM timing and power figures rest on those views.
