@@ -14,4 +14,5 @@ Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC    
 place, first       placement   -7.689      -20.738   n/a       n/a       n/a       434,195       place_first.rst
 place, 49543d4     placement   -0.044      -0.044    n/a       0 trial   n/a       434,195       place_first.rst
 full, 2026-12-23   sign-off    +0.048      0         -0.201    0         0, 0      497,960       signoff_first.rst
+eco, 6b8a86f       sign-off    +0.033      0         +0.017    0         0, 0      498,775       signoff_eco.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
