@@ -80,3 +80,11 @@ fill, of which 949 are clock buffers and 3,655 timing repair buffers.
 The flow's own figures after the ECO rest on estimated wires for the new
 nets. Density rules were not run by DRC, and the SRAMs are black boxes in
 DRC and LVS.
+
+5. Confirming run
+=================
+
+After the pending list was emptied and the figures recorded, the same build
+was judged again with ``signoff run signoff/chukar_bfn.toml -j 10``::
+
+   SIGNOFF PASS chukar_bfn: 30 passed; not applicable: frozen, rebuilt, levels, faults

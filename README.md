@@ -14,11 +14,12 @@ The routed design, 3,191 x 714 um, from the full flow run of 2026-12-23: SRAM
 rows along the north and south edges (weight macros at the ends, feed macros
 beside the centre channels), the logic band between them.
 
-**Status: not yet signed off.** The clean-checkout run passed every check of
-the sign-off command, and its verdict was FAIL only because the pending list
-still held the rows that this run closed. Those rows are removed, and the
-figures are being recorded in `runs/signoff.csv`; a run that prints SIGNOFF
-PASS has not been made yet.
+**Status: signed off.** `signoff run signoff/chukar_bfn.toml` gave
+`SIGNOFF PASS chukar_bfn: 30 passed; not applicable: frozen, rebuilt, levels,
+faults` on the clean-checkout build of commit 6b8a86f, with the pending list
+empty and the figures recorded in `runs/signoff.csv` (run of 2026-12-23,
+configuration of commit 75a1d17). The project's own checks (reset simulation,
+floorplan check, scan shift simulation on `6_1_eco`) passed on the same build.
 
 ## Targets and results
 
@@ -43,8 +44,7 @@ is named. The sign-off command judged the ECO database `6_1_eco`.
 | Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | met |
 
 The RTL is frozen. The outline above is final; later RTL changes need a
-reason from a report, a review or a failing test. What is still open stands
-in `signoff/pending`.
+reason from a report, a review or a failing test. Nothing is pending.
 
 ## Layout of the repository
 
@@ -58,7 +58,7 @@ in `signoff/pending`.
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, and KLayout scripts |
 | `scripts/` | floorplan and scan target check |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration, the specification's limits, the drop feed points |
 | `doc/` | specification, interface, design review |
 | `runs/` | run records |
 
