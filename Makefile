@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : block build from RTL to placed checkpoint
+# Makefile : block build from RTL to ECO'd GDS and sign-off
 # ----------------------------------------------------------------------------
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,10 +15,45 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 OPENROAD  = openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-case signoff-early clean \
-        model-test cases-check function mutants reset-check scan-check ci signoff
+# Kit files read by the flow
+KIT_REF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+SRAMS    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+            $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+KIT_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lib/%_slow_1p08V_125C.lib) \
+            $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+KIT_GDS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(SRAMS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+KIT_MAP  := $(KIT_TECH)/sg13g2.map
+KIT_LYP  := $(KIT_TECH)/sg13g2.lyp
+FLOW_KIT := $(KIT_LEFS) $(KIT_LIBS)
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-case check-outline-case signoff-early clean \
+        model-test cases-check function mutants reset-check scan-check ci signoff FORCE
 
 all: place
+
+# ============================================================================
+# Input stamps
+# ============================================================================
+# A stage reruns when the content of its inputs changes, not their dates,
+# because a new checkout dates every file anew while the build folder is kept.
+# The stamp lines also run under make -n, so that -n lists only real work.
+STAMPS := $(BUILD)/stamps
+
+define stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	+@mkdir -p $$(@D)
+	+@sha256sum $(2) > $$@.tmp
+	+@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+FORCE:
 
 # ============================================================================
 # Stages
@@ -27,18 +62,22 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/settings.tcl
+$(eval $(call stamp,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(FLOW_KIT)))
+$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/wire_rc.tcl flow/settings.tcl \
+                          constraints/func.sdc $(FLOW_KIT)))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl \
 	    > $(BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.rpt | head -4
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/wire_rc.tcl \
-                      flow/settings.tcl constraints/func.sdc
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
 
@@ -54,6 +93,13 @@ check-floorplan-case: $(BUILD)/3_place.odb
 	! $(FLOW_ENV) SETTINGS=tests/cases/settings_utilization_60.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD)/logs/check_floorplan_case.log 2>&1
 	grep "^FAIL  settings: starting utilization 60.0 %" $(BUILD)/logs/check_floorplan_case.log
+
+# A core smaller than the frozen outline must stop the floorplan stage.
+check-outline-case: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/logs
+	! $(FLOW_ENV) SETTINGS=tests/cases/settings_core_small.tcl $(OPENROAD) flow/floorplan.tcl \
+	    > $(BUILD)/logs/check_outline_case.log 2>&1
+	grep "netlist does not fit the frozen outline" $(BUILD)/logs/check_outline_case.log
 
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
@@ -91,6 +137,7 @@ scan-check: $(BUILD)/3_place.odb
 
 # The landing checks, each run even when an earlier one fails
 CI_STEPS = model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case \
+           check-outline-case \
            scan-check signoff-early
 
 ci:

@@ -63,3 +63,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_groups_per_cycle"
 min = 0.97
+
+# Outline fixed at RTL freeze: the die that 53 % starting utilization gave,
+# 3,191.04 x 714.42 um (core 3,181.44 x 706.86 um). It never grows; the bound
+# is above the frozen die by less than one site column.
+[[goal]]
+figure = "die_area_um2"
+max = 2279800
