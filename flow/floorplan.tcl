@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl : scan replacement, outline, macros, pins, power grid
 # ----------------------------------------------------------------------------
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
 set_thread_count $::env(THREADS)
@@ -63,13 +63,26 @@ set weight_height [expr {double([[$db findMaster $weight_master] getHeight]) / $
 set feed_width    [expr {double([[$db findMaster $feed_master] getWidth]) / $dbu}]
 set feed_height   [expr {double([[$db findMaster $feed_master] getHeight]) / $dbu}]
 
-# The core is sized from the utilization at the planned aspect ratio, and
-# widened at the same area if the macro rows and their channel need more.
-set core_target [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set row_width   [expr {2 * $weight_width + 2 * $feed_width + $floorplan_channel_min}]
-set core_width  [expr {max(sqrt($core_target * $floorplan_aspect), $row_width)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+# The outline is the one frozen with the RTL. A netlist that no longer fits
+# it at the starting utilization stops the flow here.
+lassign $floorplan_core_size core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "starting utilization %.2f %% of the netlist read, %.2f %% at RTL freeze" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $floorplan_utilization}]]
+if {$utilization > $floorplan_utilization + $floorplan_utilization_window} {
+    error [format "netlist does not fit the frozen outline: %.2f %% starting utilization, at most %.2f %%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * ($floorplan_utilization + $floorplan_utilization_window)}]]
+}
+
+set row_width [expr {2 * $weight_width + 2 * $feed_width + $floorplan_channel_min}]
+if {$row_width > $core_width} {
+    error [format "macro rows need %.2f um, the frozen core is %.2f um wide" $row_width $core_width]
+}
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "frozen core size $core_width x $core_height is off the site and row grid"
+    }
+}
 
 lassign $floorplan_core_margin margin_x margin_y
 set core_lx $margin_x
@@ -237,7 +250,8 @@ foreach line [list \
     [format "core                %9.2f x %7.2f um  (%.1f um2)" $core_width $core_height $core_area] \
     [format "aspect ratio        %12.2f" [expr {$core_width / $core_height}]] \
     [format "channel width       %12.2f um" [expr {$channel_ux - $channel_lx}]] \
-    [format "starting utilization %11.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]] {
+    [format "starting utilization %11.2f %%" [expr {100.0 * $utilization}]] \
+    [format "at RTL freeze        %11.2f %%" [expr {100.0 * $floorplan_utilization}]]] {
     puts $line
     puts $report $line
 }

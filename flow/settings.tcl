@@ -53,11 +53,14 @@ set synth_dont_use {
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Starting utilization counts standard cells and macros over the core, on the
-# scan-replaced netlist before any repair.
-set floorplan_utilization   0.530
-set floorplan_aspect        4.5
-set floorplan_channel_min   80.0
+# Outline fixed at RTL freeze (core width and height in um). Starting
+# utilization counts standard cells and macros over the core, on the
+# scan-replaced netlist before any repair, and the stage refuses a netlist
+# that reads more than the window above it.
+set floorplan_core_size          {3181.44 706.86}
+set floorplan_utilization        0.530
+set floorplan_utilization_window 0.005
+set floorplan_channel_min        80.0
 
 # Die margin around the core (x, y), on the site and row grid
 set floorplan_core_margin   {4.80 3.78}

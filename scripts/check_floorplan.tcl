@@ -33,8 +33,10 @@ proc microns {value} {
 # ============================================================================
 verdict [expr {abs(100.0 * $floorplan_utilization - $target_utilization) < 1e-6}] \
     "settings: starting utilization [expr {100.0 * $floorplan_utilization}] % is the target $target_utilization %"
-verdict [expr {abs($floorplan_aspect - $target_aspect) <= $aspect_window}] \
-    "settings: aspect ratio $floorplan_aspect within $aspect_window of $target_aspect"
+lassign $floorplan_core_size core_width core_height
+set aspect [expr {$core_width / $core_height}]
+verdict [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
+    [format "settings: core aspect ratio %.2f within %.1f of %.1f" $aspect $aspect_window $target_aspect]
 verdict [expr {$floorplan_channel_min >= $channel_floor}] \
     "settings: channel width $floorplan_channel_min um at least $channel_floor um"
 verdict [expr {$floorplan_north_orient eq "R0" && $floorplan_south_orient eq "MX"}] \
