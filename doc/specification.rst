@@ -523,6 +523,62 @@ the starting utilization, outline, keep-outs, pin sides, macro orientation,
 chains and routing layers. The Chukar-BFN Design Review gives the test or run
 that covers each case found in review.
 
+6.1 Mutants that no port observes
+---------------------------------
+
+The mutants check of the sign-off command, with its default draw, catches 28
+of the 30 mutants drawn over all modules and 19 of the 20 in control logic.
+The three survivors change a register or an SRAM pin inside the block, but no
+port under any input that the Chukar-BFN Interface allows. Each was reached by
+a directed test, in which the mutated design's internal state departs from
+the design's while every beat at the ports still matches the model. They are
+listed below with the check's own description and the reason.
+
+1. ``rtl/chukar_crossbar.sv:42: crossbar.term_bank[0] stuck at 0 in
+   'term_bank[term] == 2'(bank)'``. In the mutated netlist this is bit 0 of
+   term 3's bank (weight word bit 114) in the compare with bank 0, so that
+   term 3 on bank 1 also counts as naming bank 0. The only change is an
+   extra port B read of bank 0 in a stage 2 cycle in which term 3 names
+   bank 1 and no term names bank 0, which only a word with a bank conflict
+   gives. Each lane takes the bank of its own term, so no lane takes bank 0
+   in that word. A word in which a lane does take bank 0 has a term that
+   names bank 0, so it reads bank 0 in its own stage 2 and overwrites the
+   capture register before its stage 4. A port B read leaves the memory as
+   it was, and it addresses the slot being read, which port A never writes
+   (Interface, section 5). The ``test=arith`` run reads a list of all 256
+   assignments of the four terms to banks for three frames, and the later
+   frames are written while the list is read.
+
+2. ``rtl/chukar_ingest.sv:240: ingest.complete_write is never reset``. The
+   flag marks the write of a frame's 64th beat and makes the slot full one
+   edge later. While the internal reset is asserted, the slot states and the
+   swap pending flag, which read it, are held clear, and at each rising edge
+   the flag loads the completion of the beat in the input register. Reset
+   holds that register empty, so the flag loads 0. The internal reset comes
+   through the two-stage synchronizer, so it is asserted across at least two
+   rising edges after any assertion of ``rst_n``, however short. In scan mode
+   the synchronizer is bypassed, and the minimum assertion of 4 cycles gives
+   the edge instead. The flag is therefore clear before the reset ends, as
+   in the design. The ``test=reset`` runs assert a reset in each cycle from
+   a frame's 61st beat to the 20th cycle after its 64th, and read the status
+   in the first cycle after each reset.
+
+3. ``rtl/chukar_accumulator.sv:93: beam_accumulator.tree_valid stuck at 1 in
+   'if (tree_first)'``. The accumulator is reloaded in a cycle without a
+   valid group whenever the tree registers hold a cluster's first group.
+   Those registers are clocked only by valid groups and hold the last one.
+   The accumulator was loaded with that group's sum at the edge after it, so
+   the reload writes the value that it already holds. The two designs differ
+   only after a reset that falls between these two edges, or after power-up.
+   The accumulator is then not read before it is loaded again. The first
+   valid group after a reset is a frame's first word, which loads it without
+   reading it, the result FIFO takes its rounded value only in the cycle
+   after a valid cluster end, and the saturation flags read it only with a
+   valid group. The reset sweep of item 2 reaches this state in both
+   ``test=reset`` runs. The ``test=backpressure`` run also holds clusters of
+   full-scale words at the output, so that issue waits for credits inside
+   clusters and between them.
+
 7. Flow and hand-off views
 ==========================
 

@@ -42,7 +42,7 @@ module chukar_bfn_tb;
   localparam int BEAM_DEPTH     = 1 << 13;
   localparam int STATUS_DEPTH   = 512;
   localparam int FRAME_DEPTH    = 1024;
-  localparam int SEGMENT_DEPTH  = 64;
+  localparam int SEGMENT_DEPTH  = 128;
 
   localparam int POWER_ON_RESET  = 8;
   localparam int WATCHDOG_QUIET  = 6000;

@@ -422,8 +422,34 @@ def case_backpressure():
     case.frame()
     case.load(case.random_list(10, 5), shift=12)
     case.frame()
+
+    # issue waiting for credits inside clusters and between them
+    case.drain()
+    case.load(held_list(case), shift=14)
+    case.stall_output(700)
+    for _ in range(3):
+        case.frame()
+    case.drain()
+    case.frame()
+    case.idle(40)
+    case.frame()
     case.finish()
     return case
+
+
+def held_list(case):
+    # Full-scale clusters of one to five words, starting and ending with a
+    # one-word cluster. With every credit held, a word issues only after a
+    # result leaves, so issue stops inside clusters and between them while
+    # the accumulator holds a large sum.
+    rng = case.rng
+    words = []
+    for beam, length in enumerate((1, 2, 1, 3, 1, 1, 4, 2, 5, 1, 3, 1)):
+        for index in range(length):
+            terms = [(4 * rng.randrange(16) + bank, case.random_weight(), case.random_weight())
+                     for bank in rng.sample(range(4), 4)]
+            words.append(pack_weight_word(terms, beam, index == length - 1))
+    return words
 
 
 # ----------------------------------------------------------------------------
@@ -794,6 +820,18 @@ def conflict_list(rng):
     return words
 
 
+def bank_pattern_list(rng):
+    # Word p puts term k on bank (p >> 2k) & 3, so the 256 words give every
+    # assignment of terms to banks, the sixteen term and bank pairs of a
+    # conflict-free word among them, each with its own rows.
+    words = []
+    for pattern in range(256):
+        feeds = [4 * rng.randrange(16) + ((pattern >> (2 * k)) & 3) for k in range(4)]
+        terms = [(feed, rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for feed in feeds]
+        words.append(raw_word(terms, pattern % 64, rng.random() < 0.5))
+    return words
+
+
 def case_arithmetic():
     case = Case("arith", 707)
     rng = case.rng
@@ -807,6 +845,12 @@ def case_arithmetic():
         case.frame()
     case.load(words, shift=14)
     case.frame()
+    case.status()
+
+    # every bank pattern, with frames arriving while the list is read
+    case.load(bank_pattern_list(rng), shift=13)
+    for _ in range(3):
+        case.frame()
     case.status()
     case.finish()
     return case
@@ -942,22 +986,33 @@ def case_reset():
         case.frame()
         case.status()
 
-    # zero to four cycles after a frame's 64th beat, with the frame in
-    # slot 0 or slot 2
-    for frames in (1, 3):
-        for delay in range(5):
-            case.reset(4)
-            if frames > 1:
+    # In each cycle from a frame's 61st beat to the 20th cycle after its 64th,
+    # which takes the frame through the write pipeline and the slot lookup
+    # and its first word through every stage to the accumulator. The frame
+    # has an empty list, or a list and zero or two frames ahead of it. The
+    # status read in the first cycle after each reset must show nothing
+    # accepted or issued, and the next frame is checked in full.
+    points = [(beats, 0) for beats in range(60, 64)] + [(64, delay) for delay in range(21)]
+    case.reset(4)
+    for listed, ahead in ((False, 0), (True, 0), (True, 2)):
+        for beats, delay in points:
+            if listed:
                 reload()
-            for _ in range(frames):
                 case.frame()
+                case.drain()
+            else:
+                case.frame()
+                case.status()
+            for _ in range(ahead):
+                case.frame()
+            case.send(frame_beats(case.random_samples())[:beats])
             case.idle(delay)
             case.reset(4)
             case.status()
-            reload()
-            for _ in range(frames + 1):
-                case.frame()
-            case.status()
+    reload()
+    case.frame()
+    case.frame()
+    case.status()
 
     # during a status packet and a stalled output
     case.frame()
