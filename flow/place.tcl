@@ -110,6 +110,12 @@ set scan_chain_file $build_dir/scan_chains.txt
 source flow/scan_stitch.tcl
 
 # ============================================================================
+# Tie sharing
+# ============================================================================
+# Ahead of the spare cells, whose ties stay their own
+source flow/tie_share.tcl
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 # Spare groups sit along the band, alternating above and below its centre.

@@ -101,6 +101,13 @@ set place_density           0.50
 set place_capture_rows      2
 set place_slew_margin       10
 set place_cap_margin        10
+
+# Tie sharing: loads per tie (the Liberty fanout limit) and the farthest load
+# from its tie in um, Manhattan. After global placement a flip-flop without a
+# reset has seven others within a median of 30 um, so a tie can reach eight.
+set place_tie_loads         8
+set place_tie_distance      30.0
+
 set place_spare_sites       12
 set place_spare_cells {
     sg13g2_nand2_2
