@@ -23,8 +23,9 @@ SRAMS    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
             $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
             $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
-KIT_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-            $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+STDCELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_LIBS := $(STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(STDCELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lib/%_slow_1p08V_125C.lib) \
             $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
 KIT_GDS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -33,7 +34,7 @@ KIT_MAP  := $(KIT_TECH)/sg13g2.map
 KIT_LYP  := $(KIT_TECH)/sg13g2.lyp
 FLOW_KIT := $(KIT_LEFS) $(KIT_LIBS)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-case check-outline-case signoff-early clean \
+.PHONY: all synth floorplan place check-floorplan check-floorplan-case check-outline-case signoff-early timing-table clean \
         model-test cases-check function mutants reset-check scan-check ci signoff FORCE
 
 all: place
@@ -64,7 +65,7 @@ place: $(BUILD)/3_place.odb
 
 $(eval $(call stamp,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(FLOW_KIT)))
-$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/wire_rc.tcl flow/settings.tcl \
+$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/wire_rc.tcl flow/settings.tcl \
                           constraints/func.sdc $(FLOW_KIT)))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
@@ -150,7 +151,38 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+include flow/views.mk
 include flow/backend.mk
+
+# ============================================================================
+# Flow against sign-off
+# ============================================================================
+# Worst slacks per mode and corner as the flow saw them at each stage (its
+# estimates at the tree and global route, its extraction after routing),
+# against sign-off on the routed databases. Needs the sign-off run of the
+# final database first.
+TIMING_RUNS := $(foreach mode,func shift, \
+                   $(foreach corner,slow fast,4_cts:$(mode):$(corner):parasitics/4_cts_CORNER.spef \
+                                              5_1_grt:$(mode):$(corner):parasitics/5_1_grt_CORNER.spef \
+                                              6_final:$(mode):$(corner):extract/$(DESIGN)_CORNER.spef) \
+                   $(foreach corner,slow typ fast,6_1_eco:$(mode):$(corner):views/$(DESIGN)_CORNER.spef))
+
+timing-table: $(EXTRACT_SPEF) $(VIEWS_SPEF)
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(BUILD)/reports/stage_timing
+	printf '%s\n' $(TIMING_RUNS) | xargs -P 4 -I RUN bash -o pipefail -c ' \
+	    IFS=: read stage mode corner spef <<< "RUN"; \
+	    $(FLOW_ENV) THREADS=2 STAGE=$$stage MODE=$$mode CORNER=$$corner SPEF=$(BUILD)/$$spef \
+	    openroad -exit -no_init -no_splash -threads 2 flow/stage_timing.tcl \
+	        > $(BUILD)/logs/stage_timing_$${stage}_$${mode}_$$corner.log 2>&1'
+	signoff run $(SIGNOFF_CONFIG) --only timing -D database=5_route -j $(THREADS) --out build/signoff/timing_5_route
+	signoff run $(SIGNOFF_CONFIG) --only timing -D database=6_final -j $(THREADS) --out build/signoff/timing_6_final
+	$(PYTHON) scripts/timing_table.py --flow $(BUILD)/reports/stage_timing \
+	    --pair 4_cts=5_route=build/signoff/timing_5_route/report.json \
+	    --pair 5_1_grt=5_route=build/signoff/timing_5_route/report.json \
+	    --pair 6_final=6_final=build/signoff/timing_6_final/report.json \
+	    --pair 6_1_eco=6_1_eco=build/signoff/$(DESIGN)/report.json \
+	    --out runs/flow_vs_signoff.rst
 
 # ============================================================================
 # Sign-off

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
-# backend.mk : clock tree, routing, finishing and hand-off views
+# backend.mk : clock tree, routing, finishing and ECO round
 # ----------------------------------------------------------------------------
 # Included by the Makefile, which sets BUILD, THREADS, OPENROAD, the kit file
 # lists and the stamp macro.
 
 KLAYOUT_PY ?= $(PYTHON_EXE)
 
-BACKEND_TCL  := flow/settings.tcl flow/backend_settings.tcl flow/corner_rc.tcl constraints/func.sdc
+BACKEND_TCL  := flow/settings.tcl flow/backend_settings.tcl flow/corner_rc.tcl flow/wire_rc.tcl constraints/func.sdc
 STREAM_FILES := flow/stream_gds.py $(KIT_LEFS) $(KIT_GDS) $(KIT_MAP)
 
-.PHONY: cts route finish gds pictures views eco eco-gds
+.PHONY: cts route finish gds pictures eco eco-gds
 
 # ============================================================================
 # Stages
@@ -59,23 +59,6 @@ $(BUILD)/pictures/final.png: $(BUILD)/6_final.gds $(STAMPS)/pictures.sha256
 	$(KLAYOUT_PY) flow/picture.py --layout $< --lyp $(KIT_LYP) --out $@
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-# One session a corner, so that each timing model sees only its own corner.
-VIEWS := $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
-
-views: $(VIEWS) $(BUILD)/6_final.gds
-	cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).gds
-
-RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-
-$(eval $(call stamp,views,flow/views.tcl $(BACKEND_TCL) $(FLOW_KIT) $(RCX_RULES)))
-
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(STAMPS)/views.sha256
-	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_$*.log
-
-# ============================================================================
 # ECO round
 # ============================================================================
 eco: $(BUILD)/6_1_eco.odb
@@ -84,7 +67,7 @@ eco-gds: $(BUILD)/6_1_eco.gds
 $(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_TCL) $(FLOW_KIT)))
 $(eval $(call stamp,eco-gds,$(STREAM_FILES)))
 
-$(BUILD)/6_1_eco.odb: $(VIEWS) $(STAMPS)/eco.sha256
+$(BUILD)/6_1_eco.odb: $(EXTRACT_SPEF) $(STAMPS)/eco.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_1_eco.log
 

@@ -5,10 +5,12 @@
 # ============================================================================
 # Corners
 # ============================================================================
-# Wire parasitics before extraction are the kit's correlated values per
-# micron, raised for the slow corner and lowered for the fast one.
-set rc_scale(slow)          1.11
-set rc_scale(fast)          0.89
+# Capacitance of the extraction and of the estimates, scaled for the slow
+# and fast corners as sign-off scales the kit's nominal rules. Resistance is
+# kept at its nominal value.
+set rc_scale(slow)          1.12
+set rc_scale(typ)           1.00
+set rc_scale(fast)          0.88
 
 set rcx_rules               $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 

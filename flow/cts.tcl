@@ -484,3 +484,8 @@ foreach command [list \
 # ============================================================================
 write_db  $build_dir/4_cts.odb
 write_sdc -no_timestamp $build_dir/4_cts.sdc
+
+# Estimates the repair worked from, one file a corner, for comparison with
+# sign-off's extraction
+file mkdir $build_dir/parasitics
+estimate_parasitics -placement -spef_file $build_dir/parasitics/4_cts.spef

@@ -5,7 +5,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 set build_dir $::env(BUILD_DIR)
 set source    [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_final"}]
-set spef_dir  [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$build_dir/views"}]
+set spef_dir  [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$build_dir/extract"}]
 file mkdir $build_dir/reports
 set_thread_count $::env(THREADS)
 
@@ -29,8 +29,6 @@ foreach lib $sram_fast_libs {
 }
 
 read_db $build_dir/$source.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 source flow/corner_rc.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
@@ -43,6 +41,11 @@ set_dont_use $repair_dont_use
 foreach corner {slow fast} {
     read_spef -corner $corner $spef_dir/${design_name}_$corner.spef
 }
+
+# After the parasitics, so that the port budgets count from the mean
+# register arrival on the extracted tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
 

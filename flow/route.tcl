@@ -58,6 +58,11 @@ if {$routed} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The port budgets count from the mean register arrival, so the constraints
+# are read again on the routed tree's estimates.
+read_sdc constraints/func.sdc
+estimate_parasitics -global_routing
 set report $build_dir/reports/grt_timing.rpt
 file delete $report
 foreach command {
@@ -106,6 +111,12 @@ foreach command {
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}} {
     tee -file $report -append $command
 }
+
+# Checkpoint of the repaired global route, with the estimates that the
+# repair worked from, one file a corner
+write_db $build_dir/5_1_grt.odb
+file mkdir $build_dir/parasitics
+estimate_parasitics -global_routing -spef_file $build_dir/parasitics/5_1_grt.spef
 
 # ============================================================================
 # Antennas

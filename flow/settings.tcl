@@ -10,8 +10,14 @@ set kit_root         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set tech_lef         $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
 set stdcell_lef      $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set stdcell_slow_lib $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set stdcell_fast_lib $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Standard-cell timing is the OpenROAD platform's Liberty of the kit's cells,
+# the revision that sign-off times with. The kit's later revision differs in
+# delay and pin capacitance.
+set stdcell_lib_root $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set stdcell_slow_lib $stdcell_lib_root/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_typ_lib  $stdcell_lib_root/sg13g2_stdcell_typ_1p20V_25C.lib
+set stdcell_fast_lib $stdcell_lib_root/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # SRAM masters: weight list (single port) and feed buffer (two port)
 set weight_master    RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -5,9 +5,14 @@ include = ["signoff/chukar_bfn.limits.toml", "signoff/chukar_bfn_power.toml"]
 design = "design.json"
 patience = 4
 
+# The database signed off; earlier ones are timed alone for comparison with
+# the flow (-D database=5_route)
+[vars]
+database = "6_1_eco"
+
 [files]
 synth = "build/chukar_bfn/1_synth.v"
-odb   = "build/chukar_bfn/6_1_eco.odb"
+odb   = "build/chukar_bfn/$database.odb"
 gds   = "build/chukar_bfn/6_1_eco.gds"
 
 # Modes
