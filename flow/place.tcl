@@ -199,10 +199,16 @@ foreach name $spare_names {
 }
 
 # ============================================================================
+# Scan enable tree
+# ============================================================================
+source flow/scan_enable.tcl
+
+# ============================================================================
 # Port buffers
 # ============================================================================
-# Repair passes over nets held by case analysis, so the scan enable and test
-# mode trees are built with both inputs free and the mode is restored after.
+# Repair passes over nets held by case analysis, so the test mode tree is
+# built with the input free and the mode is restored after. The scan enable
+# tree is held, and its root is the port's buffer.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
@@ -216,8 +222,34 @@ estimate_parasitics -placement
 # Margins leave room for the wire that routing adds.
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+# ============================================================================
+# Shift mode repair
+# ============================================================================
+# The scan enable is timed only in the shift mode, from the falling edge of
+# the clock. The functional constraints give way to the shift ones while the
+# tree is freed and repaired for setup, and are read back after. Deleting
+# the clock also drops the port delays that refer to it.
+delete_clock -all
+read_sdc constraints/shift.sdc
+unset_dont_touch [get_nets $enable_nets]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $scan_enable_setup_margin -verbose
+
+set report $build_dir/reports/place_shift_timing.rpt
+file delete $report
+foreach command [list \
+    {report_worst_slack -max -digits 3} \
+    [list report_checks -path_delay max -from [get_ports scan_en] -format full -fields {fanout capacitance slew} -digits 3] \
+    [list report_checks -path_delay max -from [get_ports {scan_in[*]}] -format end -digits 3] \
+    [list report_checks -path_delay max -to [get_ports {scan_out[*]}] -format end -digits 3]] {
+    tee -file $report -append $command
+}
+
+# The functional constraints leave rst_n free, and set the test inputs back
+# to 0.
+delete_clock -all
+unset_case_analysis [get_ports rst_n]
+read_sdc constraints/func.sdc
 
 detailed_placement
 check_placement

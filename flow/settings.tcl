@@ -114,6 +114,26 @@ set place_cap_margin        10
 set place_tie_loads         8
 set place_tie_distance      30.0
 
+# Scan enable tree
+# Trunk taps stand about one pitch apart along the band (um), so that each
+# column holds about 400 loads, two levels of eight under its tap. Other
+# buffers are the first in the list whose limit covers their load (pF),
+# about a sixth of the cell's own limit.
+set scan_enable_tap_pitch    400.0
+set scan_enable_fanout       8
+set scan_enable_trunk_cell   sg13g2_buf_16
+set scan_enable_drive {
+    sg13g2_buf_2   0.10
+    sg13g2_buf_4   0.20
+    sg13g2_buf_8   0.40
+    sg13g2_buf_16  0.80
+}
+
+# Setup margin of the shift mode repair at placement (ns). The scan enable
+# paths lost about 1.5 ns from placement to the extracted routed layout, to
+# the early SRAM clock, the clock tree and the wires.
+set scan_enable_setup_margin 3.0
+
 set place_spare_sites       12
 set place_spare_cells {
     sg13g2_nand2_2
