@@ -13,6 +13,9 @@ PYTHON   ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 FLOW_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
+
+# The database that sign-off reads and the views describe
+FINAL    := 6_2_eco
 OPENROAD  = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # Kit files read by the flow
@@ -65,8 +68,8 @@ place: $(BUILD)/3_place.odb
 
 $(eval $(call stamp,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(FLOW_KIT)))
-$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/wire_rc.tcl flow/settings.tcl \
-                          constraints/func.sdc $(FLOW_KIT)))
+$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/scan_enable.tcl flow/wire_rc.tcl flow/settings.tcl \
+                          constraints/func.sdc constraints/shift.sdc $(FLOW_KIT)))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/logs
@@ -151,8 +154,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-include flow/views.mk
 include flow/backend.mk
+include flow/views.mk
 
 # ============================================================================
 # Flow against sign-off
@@ -164,10 +167,11 @@ include flow/backend.mk
 TIMING_RUNS := $(foreach mode,func shift, \
                    $(foreach corner,slow fast,4_cts:$(mode):$(corner):parasitics/4_cts_CORNER.spef \
                                               5_1_grt:$(mode):$(corner):parasitics/5_1_grt_CORNER.spef \
-                                              6_final:$(mode):$(corner):extract/$(DESIGN)_CORNER.spef) \
-                   $(foreach corner,slow typ fast,6_1_eco:$(mode):$(corner):views/$(DESIGN)_CORNER.spef))
+                                              6_final:$(mode):$(corner):extract/6_final/$(DESIGN)_CORNER.spef \
+                                              6_1_eco:$(mode):$(corner):extract/6_1_eco/$(DESIGN)_CORNER.spef) \
+                   $(foreach corner,slow typ fast,$(FINAL):$(mode):$(corner):views/$(DESIGN)_CORNER.spef))
 
-timing-table: $(EXTRACT_SPEF) $(VIEWS_SPEF)
+timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_eco/$(DESIGN)_fast.spef $(VIEWS_SPEF)
 	@mkdir -p $(BUILD)/logs
 	rm -rf $(BUILD)/reports/stage_timing
 	printf '%s\n' $(TIMING_RUNS) | xargs -P 4 -I RUN bash -o pipefail -c ' \
@@ -175,23 +179,26 @@ timing-table: $(EXTRACT_SPEF) $(VIEWS_SPEF)
 	    $(FLOW_ENV) THREADS=2 STAGE=$$stage MODE=$$mode CORNER=$$corner SPEF=$(BUILD)/$$spef \
 	    openroad -exit -no_init -no_splash -threads 2 flow/stage_timing.tcl \
 	        > $(BUILD)/logs/stage_timing_$${stage}_$${mode}_$$corner.log 2>&1'
-	signoff run $(SIGNOFF_CONFIG) --only timing -D database=5_route -j $(THREADS) --out build/signoff/timing_5_route
-	signoff run $(SIGNOFF_CONFIG) --only timing -D database=6_final -j $(THREADS) --out build/signoff/timing_6_final
+	for database in 5_route 6_final 6_1_eco; do \
+	    signoff run $(SIGNOFF_CONFIG) --only timing -D database=$$database -j $(THREADS) \
+	        --out build/signoff/timing_$$database || exit 1; \
+	done
 	$(PYTHON) scripts/timing_table.py --flow $(BUILD)/reports/stage_timing \
 	    --pair 4_cts=5_route=build/signoff/timing_5_route/report.json \
 	    --pair 5_1_grt=5_route=build/signoff/timing_5_route/report.json \
 	    --pair 6_final=6_final=build/signoff/timing_6_final/report.json \
-	    --pair 6_1_eco=6_1_eco=build/signoff/$(DESIGN)/report.json \
+	    --pair 6_1_eco=6_1_eco=build/signoff/timing_6_1_eco/report.json \
+	    --pair $(FINAL)=$(FINAL)=build/signoff/$(DESIGN)/report.json \
 	    --out runs/flow_vs_signoff.rst
 
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The whole build from a clean checkout, the project's own checks on the
-# final database, then the sign-off command.
-signoff: eco-gds
-	$(MAKE) --no-print-directory reset-check check-floorplan
-	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/6_1_eco.odb --chains $(BUILD)/scan_chains.txt --threads 4
+# The whole build from a clean checkout with its views, the project's own
+# checks on the final database and the views, then the sign-off command.
+signoff: views
+	$(MAKE) --no-print-directory reset-check check-floorplan check-views check-views-cases
+	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/$(FINAL).odb --chains $(BUILD)/scan_chains.txt --threads 4
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
 
 clean:

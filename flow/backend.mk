@@ -8,6 +8,7 @@ KLAYOUT_PY ?= $(PYTHON_EXE)
 
 BACKEND_TCL  := flow/settings.tcl flow/backend_settings.tcl flow/corner_rc.tcl flow/wire_rc.tcl constraints/func.sdc
 STREAM_FILES := flow/stream_gds.py $(KIT_LEFS) $(KIT_GDS) $(KIT_MAP)
+RCX_RULES    := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 .PHONY: cts route finish gds pictures eco eco-gds
 
@@ -54,23 +55,43 @@ $(BUILD)/pictures/place.png: $(BUILD)/3_place.def $(STAMPS)/pictures.sha256
 	@mkdir -p $(@D)
 	$(KLAYOUT_PY) flow/picture.py --layout $< --lef $(KIT_LEFS) --map $(KIT_MAP) --lyp $(KIT_LYP) --out $@
 
-$(BUILD)/pictures/final.png: $(BUILD)/6_final.gds $(STAMPS)/pictures.sha256
+$(BUILD)/pictures/final.png: $(BUILD)/$(FINAL).gds $(STAMPS)/pictures.sha256
 	@mkdir -p $(@D)
 	$(KLAYOUT_PY) flow/picture.py --layout $< --lyp $(KIT_LYP) --out $@
 
 # ============================================================================
-# ECO round
+# ECO rounds
 # ============================================================================
-eco: $(BUILD)/6_1_eco.odb
-eco-gds: $(BUILD)/6_1_eco.gds
+# Each round repairs on the extraction of the database before it. The second
+# round takes what the first left after its own routing, and passes the
+# database on unchanged when it meets the margins.
+eco: $(BUILD)/$(FINAL).odb
+eco-gds: $(BUILD)/$(FINAL).gds
 
+$(eval $(call stamp,extract,flow/extract.tcl flow/settings.tcl flow/backend_settings.tcl \
+                            $(KIT_LEFS) $(RCX_RULES)))
 $(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_TCL) $(FLOW_KIT)))
 $(eval $(call stamp,eco-gds,$(STREAM_FILES)))
 
-$(BUILD)/6_1_eco.odb: $(EXTRACT_SPEF) $(STAMPS)/eco.sha256
+define extract_rule
+$(BUILD)/extract/$(1)/$(DESIGN)_$(2).spef: $(BUILD)/$(1).odb $(STAMPS)/extract.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_1_eco.log
+	$(FLOW_ENV) CORNER=$(2) EXTRACT_SOURCE=$(1) EXTRACT_DIR=$(BUILD)/extract/$(1) \
+	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/extract_$(1)_$(2).log; exit 1; }
+endef
 
-$(BUILD)/6_1_eco.gds: $(BUILD)/6_1_eco.odb $(STAMPS)/eco-gds.sha256
-	$(KLAYOUT_PY) flow/stream_gds.py --def $(BUILD)/6_1_eco.def --top $(DESIGN) \
+define eco_rule
+$(BUILD)/$(2).odb: $(BUILD)/extract/$(1)/$(DESIGN)_slow.spef $(BUILD)/extract/$(1)/$(DESIGN)_fast.spef \
+                   $(STAMPS)/eco.sha256
+	@mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(2).log
+endef
+
+$(foreach database,6_final 6_1_eco,$(foreach corner,slow fast,$(eval $(call extract_rule,$(database),$(corner)))))
+$(eval $(call eco_rule,6_final,6_1_eco))
+$(eval $(call eco_rule,6_1_eco,6_2_eco))
+
+$(BUILD)/$(FINAL).gds: $(BUILD)/$(FINAL).odb $(STAMPS)/eco-gds.sha256
+	$(KLAYOUT_PY) flow/stream_gds.py --def $(BUILD)/$(FINAL).def --top $(DESIGN) \
 	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --map $(KIT_MAP) --out $@

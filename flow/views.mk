@@ -4,7 +4,7 @@
 # Included by the Makefile ahead of backend.mk, after the kit file lists and
 # the stamp macro.
 
-VIEWS_SOURCE   ?= 6_1_eco
+VIEWS_SOURCE   ?= $(FINAL)
 VIEWS_DIR      := $(BUILD)/views
 VIEWS_CORNERS  := slow typ fast
 VIEWS_MODES    := func shift
@@ -16,28 +16,13 @@ VIEWS_TYP_LIBS := $(STDCELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(SRAMS:%=$(KIT_REF)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
 VIEWS_KIT      := $(KIT_LEFS) $(KIT_LIBS) $(VIEWS_TYP_LIBS)
 
-.PHONY: extract views views-commit check-views check-views-cases
+.PHONY: views views-commit check-views check-views-cases
 
-$(eval $(call stamp,extract,flow/extract.tcl $(VIEWS_SETTINGS) $(KIT_LEFS) $(VIEWS_RCX)))
 $(eval $(call stamp,views-gds,flow/views.tcl))
 $(eval $(call stamp,views-abstract,flow/views.tcl $(VIEWS_SETTINGS) $(KIT_LEFS)))
 $(eval $(call stamp,views-sdc,flow/views.tcl $(VIEWS_SETTINGS) $(VIEWS_KIT) \
                               $(VIEWS_MODES:%=constraints/%.sdc) /opt/signoff/sdc.tcl))
 $(eval $(call stamp,views-model,flow/views.tcl $(VIEWS_SETTINGS) $(VIEWS_KIT)))
-
-# ============================================================================
-# Extraction for the ECO
-# ============================================================================
-# The ECO round repairs on the parasitics of the routed database before it.
-EXTRACT_SPEF := $(BUILD)/extract/$(DESIGN)_slow.spef $(BUILD)/extract/$(DESIGN)_fast.spef
-
-extract: $(EXTRACT_SPEF)
-
-$(BUILD)/extract/$(DESIGN)_%.spef: $(BUILD)/6_final.odb $(STAMPS)/extract.sha256
-	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) CORNER=$* EXTRACT_SOURCE=6_final EXTRACT_DIR=$(BUILD)/extract \
-	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/6_extract_$*.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/6_extract_$*.log; exit 1; }
 
 # ============================================================================
 # Views

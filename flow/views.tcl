@@ -316,6 +316,7 @@ if {$step eq "model"} {
     sta::worst_slack_cmd max
     set register_times {}
     set sram_times {}
+    set sram_pins {}
     foreach pin [sta::all_registers -clock_pins] {
         set vertex [lindex [$pin vertices] 0]
         set times {}
@@ -333,20 +334,31 @@ if {$step eq "model"} {
         set time [expr {1e9 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
         if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
             lappend sram_times $time
+            lappend sram_pins [list [get_full_name $pin] $time]
         } else {
             lappend register_times $time
         }
     }
     set report $views_dir/reports/clock_${mode}_$corner.rpt
     set output [open $report w]
-    puts $output [format "%-10s %6s %9s %9s %9s" pins count "min ns" "mean ns" "max ns"]
+    puts $output [format "%-10s %6s %9s %9s %9s %9s" pins count "min ns" "mean ns" "max ns" "skew ns"]
     foreach {group times} [list registers $register_times srams $sram_times] {
         if {![llength $times]} {
             error "views: no clock arrival at the $group"
         }
-        puts $output [format "%-10s %6d %9.3f %9.3f %9.3f" $group [llength $times] \
-            [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-            [tcl::mathfunc::max {*}$times]]
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean($group) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $output [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f" $group [llength $times] \
+            $low $mean($group) $high [expr {$high - $low}]]
+    }
+
+    # Advance of each SRAM clock pin on the mean register arrival
+    puts $output ""
+    puts $output [format "%-58s %9s %9s" "SRAM clock pin" "ns" "advance"]
+    foreach entry [lsort -index 0 $sram_pins] {
+        lassign $entry name time
+        puts $output [format "%-58s %9.3f %9.3f" $name $time [expr {$mean(registers) - $time}]]
     }
     close $output
 

@@ -88,8 +88,10 @@ def run(command, env=None, log=None):
 
 def kit_files(corner):
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
     cell, suffix = CORNER_FILES[corner]
-    libs = [kit / "sg13g2_stdcell/lib" / f"{cell}.lib"]
+    # Standard cells as the flow and sign-off time them
+    libs = [platform / f"{cell}.lib"]
     libs += [kit / "sg13g2_sram/lib" / f"{master}_{suffix}.lib" for master in SRAM_MASTERS]
     lefs = [kit / "sg13g2_stdcell/lef/sg13g2_tech.lef", kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
     lefs += [kit / "sg13g2_sram/lef" / f"{master}.lef" for master in SRAM_MASTERS]

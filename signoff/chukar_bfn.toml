@@ -8,12 +8,12 @@ patience = 4
 # The database signed off; earlier ones are timed alone for comparison with
 # the flow (-D database=5_route)
 [vars]
-database = "6_1_eco"
+database = "6_2_eco"
 
 [files]
 synth = "build/chukar_bfn/1_synth.v"
 odb   = "build/chukar_bfn/$database.odb"
-gds   = "build/chukar_bfn/6_1_eco.gds"
+gds   = "build/chukar_bfn/6_2_eco.gds"
 
 # Modes
 [[mode]]
@@ -92,3 +92,16 @@ input_ns = [0.0, 2.9]
 name = "beam_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.9]
+
+# Hand-off views, committed by make views-commit
+[[rebuilt]]
+committed = "views/chukar_bfn.lef"
+built     = "build/chukar_bfn/views/chukar_bfn.lef"
+
+[[rebuilt]]
+committed = "views/chukar_bfn_*.lib"
+built     = "build/chukar_bfn/views/chukar_bfn_*.lib"
+
+[[rebuilt]]
+committed = "views/chukar_bfn_*.sdc"
+built     = "build/chukar_bfn/views/chukar_bfn_*.sdc"
