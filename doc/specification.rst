@@ -585,12 +585,25 @@ listed below with the check's own description and the reason.
 The flow is one Yosys script and one OpenROAD script for each stage, driven
 by make, with a checkpoint after each stage: synthesis, floorplan (scan
 replacement, macros, pins, grid), placement (global placement, scan
-stitching, spare cells, detailed placement), clock tree, routing and
-finishing (fill, GDS). ECO scripts work on the routed database. Timing is
-repaired at the slow and fast corners together, with the thread count fixed.
+stitching, tie sharing, spare cells, detailed placement), clock tree,
+routing, finishing (fill, GDS), extraction and the ECO round on the routed
+database. A stage runs again only when the content of one of its inputs
+changes. Timing is repaired at the slow and fast corners together, with the
+thread count fixed.
 
-Make builds the views of Table 13 from the routed database for
-chip integration.
+The flow times with the Liberty and the parasitics that sign-off uses. The
+standard cells are timed with the OpenROAD platform's revision of the kit's
+Liberty. Extraction uses the kit's nominal rules and scales capacitance by
+1.12 at the slow corner and 0.88 at the fast one, with resistance kept.
+Before routing, the wire estimates per micron were fitted to the extraction
+of a routed layout. The port budgets are read after the parasitics of each
+stage, because they count from the mean register arrival. The run record on
+correlation with sign-off compares the flow's slacks with sign-off's at the
+clock tree, routed and ECO databases.
+
+Make builds the views of Table 13 from the database that sign-off reads,
+after the ECO round, for chip integration. The text views are kept in the
+repository and compared with each new build by sign-off.
 
 Table 13. Hand-off views.
 
@@ -599,16 +612,19 @@ View       Contents                                        Variants
 =========  ==============================================  ================================
 GDS        Layout of the block with the SRAM and           one
            standard-cell layouts merged, and fill
-LEF        Outline, signal pins on Metal3 and Metal4,      one
-           supply pins on TopMetal1, obstructions on
-           Metal1 to TopMetal1
-Liberty    Timing model at the ports, ``func`` mode        slow (1.08 V, 125 C), typical
-                                                           (1.2 V, 25 C), fast (1.32 V,
+LEF        Outline, signal pins on Metal3 and Metal4       one
+           with antenna areas, supply pins on
+           TopMetal1, obstructions on Metal1 to
+           TopMetal1
+Liberty    Timing model at the ports, one session for     ``func`` and ``shift``, each at
+           each corner                                     slow (1.08 V, 125 C), typical
+                                                           (1.2 V, 25 C) and fast (1.32 V,
                                                            -40 C)
-Netlist    Gate-level Verilog with scan, after the last    one
-           ECO
-SPEF       Extracted parasitics of the routed block        one for each RC corner
-SDC        Clocks, port budgets and case analysis          ``func`` and ``shift``
+Netlist    Gate-level Verilog with scan, after the ECO     without and with supply
+           round                                           connections
+SPEF       Extracted parasitics of the routed block        slow, typical and fast
+SDC        Clocks, port budgets and case analysis,         ``func`` and ``shift``
+           standing alone
 =========  ==============================================  ================================
 
 8. Integration notes
@@ -624,9 +640,9 @@ check assumes one VDD strap and one VSS strap every 100 um, with the VDD
 straps at y = 25 + 100 n um and the VSS straps at y = 75 + 100 n um from the
 south edge of the block (n = 0 to 6), and it feeds the grid at each
 crossing of a TopMetal1 stripe with a strap of its net. A wider strap pitch
-on the chip raises the drop and needs the check to be run again. The 36 mV
-limit covers the drop inside the block from those crossings. The chip's drop
-down to its straps adds to it and must be budgeted by the chip.
+on the chip raises the drop and needs the check to be run again. The drops
+of the chip and the block add. The Chukar-BFN Integration Notes, section 7,
+share the 36 mV limit between them.
 
 The channelizer and the beam router are reset with the block, by the same
 ``rst_n`` asserted for at least 4 cycles with the clock running. They are
