@@ -39,11 +39,11 @@ Scan shift clock                 50 MHz (20 ns)         target
 Lanes (``LANES``)                4                      design
 Cycles per frame, 48 x 12        144                    derived, section 5.6
 Sustained groups per cycle       at least 0.97          target
-Placed standard cells            about 35,500           measured, section 5.2
+Placed standard cells            about 31,000           target, section 5.2
 SRAM macros                      8                      design
 Core                             3,181 x 707 um         RTL freeze, section 5.1
 Starting utilization             53 %                   target
-Power at the typical corner      65.9 mW                measured, section 5.5
+Power at the typical corner      66.0 mW                measured, section 5.5
 Static drop per rail             at most 36 mV (3 %)    target
 ===============================  =====================  =======================
 
@@ -223,6 +223,15 @@ wrappers hold the SRAM enables low while ``scan_en`` is high, to avoid
 random writes during shift. A reset must follow the end of scan mode because
 the synchronizer then holds shifted data.
 
+``scan_en`` changes at the falling edge of ``clk``, so its paths have half a
+shift cycle less its 2.0 ns input budget. It reaches about 3,040 loads: the
+scan flip-flops, the clock gates and the SRAM-enable gates. The flow builds
+its tree after global placement, with a trunk of strong buffers along the
+centre line of the band, one tap for each 400 um column, and leaf and branch
+buffers of fanout 8 at the centroids of their loads. The SRAM-enable gates
+hang from the tap of their column. The tree is then repaired against the
+shift constraints.
+
 4. Floorplan and clocking
 =========================
 
@@ -376,17 +385,20 @@ estimate in Table 9.
 ---------
 
 The estimate was 25,000 to 27,000 cells after synthesis and about 31,000
-placed, with scan, the clock tree, tie cells and hold buffers. The full flow
-run of 2026-12-23 measured 30,449 cells after synthesis, of which 3,012 are
-flip-flops and 4,546 are tie cells, and 35,560 placed cells without fill
-after the clock tree, repair and routing. Every flip-flop of the kit has a
-reset pin, so each of the about 3,000 flip-flops without a reset takes a tie
-cell of its own. ``LANES`` = 4 is the only value that keeps the specified
-memories, so the planned size is corrected to about 35,500 placed cells, and
-no function is added or removed to reach a count. About 1,840
-SRAM inputs are tied (BIST, byte masks, the unused side of each two-port
-macro, the delay selects). Their tie cells are placed beside the SRAM pins
-within the fanout limit and are counted in these figures.
+placed, with scan, the clock tree, tie cells and hold buffers. Every
+flip-flop of the kit has a reset pin, so synthesis ties the reset of each of
+the about 3,000 flip-flops without one, and about 1,840 SRAM inputs are tied
+as well (BIST, byte masks, the unused side of each two-port macro, the delay
+selects). Synthesis gives every tied pin a tie cell of its own. After global
+placement the flow shares each tie cell among up to 8 loads within 30 um of
+it and places it at their centre, which leaves 714 of the 4,538.
+
+The full run of commit fb75a02 measured 30,452 cells after synthesis, of
+which 3,012 are flip-flops, and sign-off counted 31,394 placed cells without
+fill on its final database, with the scan-enable tree, the clock tree and
+the repairs. The planned size of about 31,000 placed cells holds. The
+standard cells cover 468,897 um2, so with the macros the placed block fills
+54.5 % of the frozen core.
 
 5.3 Timing at the slow corner
 -----------------------------
@@ -461,10 +473,10 @@ activity of the sustained workload, about 100 mA on each rail. The static
 drop limit of 3 % per rail is 0.03 x 1.2 V = 36 mV. The drop is measured at
 that power with the feed points of section 8.
 
-The sign-off run of 2026-12-23 measured 65.9 mW on the workload at the
-typical corner, of which 23.2 mW is in the SRAMs and 12.3 mW in the clock
-network, and a static drop of 0.74 mV (0.06 %) with the 441 feed points of
-each rail that section 8 gives. The figure rests on the SRAMs' Liberty power
+The sign-off run on the build of commit fb75a02 measured 66.0 mW on the
+workload at the typical corner, of which 23.2 mW is in the SRAMs and 12.7 mW
+in the clock network, and a static drop of 0.76 mV (0.063 %) with the 441
+feed points of each rail that section 8 gives. The figure rests on the SRAMs' Liberty power
 tables.
 
 5.6 Throughput

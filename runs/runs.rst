@@ -6,7 +6,8 @@ Each row is one run of the flow. Slack is in ns at the slow corner for setup
 and the worst corner for hold, overflow is that of global routing, and DRC is
 the count of the router's checker and the kit's deck. Area is the standard
 cell area without fill. The records named in the last column give the cause
-and the fix.
+and the fix. From the baseline on, setup is the worse of the two modes at
+the slow corner, and n/a marks a run whose sign-off covered timing alone.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -15,4 +16,8 @@ place, first       placement   -7.689      -20.738   n/a       n/a       n/a    
 place, 49543d4     placement   -0.044      -0.044    n/a       0 trial   n/a       434,195       place_first.rst
 full, 2026-12-23   sign-off    +0.048      0         -0.201    0         0, 0      497,960       signoff_first.rst
 eco, 6b8a86f       sign-off    +0.033      0         +0.017    0         0, 0      498,775       signoff_eco.rst
+baseline, 48e89e3  sign-off    +0.033      0         +0.017    0         n/a       n/a           signoff_closure.rst
+run2               sign-off    +0.009      0         +0.028    0         n/a       n/a           signoff_closure.rst
+run3               sign-off    +0.002      0         -0.005    0         0, 0      466,200       signoff_closure.rst
+run4, fb75a02      sign-off    +0.108      0         +0.019    0         0, 0      468,897       signoff_closure.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

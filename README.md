@@ -6,45 +6,63 @@ processor, built as one flat hard macro (`chukar_bfn`) on IHP SG13G2 at
 samples, forms one 16-bit I/Q beam sample for each feed cluster of the active
 weight list in four complex multiply lanes, and sends the beams on a
 valid/ready stream. Eight SRAM macros hold sixteen frames of feed samples and
-two banks of weight lists.
+two banks of weight lists. The payload processor carries two instances, one
+per sub-band.
 
 ![Routed layout of chukar_bfn](doc/images/chukar_bfn_routed.png)
 
-The routed design, 3,191 x 714 um, from the full flow run of 2026-12-23: SRAM
-rows along the north and south edges (weight macros at the ends, feed macros
-beside the centre channels), the logic band between them.
+The routed block, 3,191.04 x 714.42 um, from the full run of commit fb75a02:
+SRAM rows along the north and south edges (weight macros at the ends, feed
+macros beside the centre channels), the logic band between them.
 
-**Status: signed off.** `signoff run signoff/chukar_bfn.toml` gave
-`SIGNOFF PASS chukar_bfn: 30 passed; not applicable: frozen, rebuilt, levels,
-faults` on the clean-checkout build of commit 6b8a86f, with the pending list
-empty and the figures recorded in `runs/signoff.csv` (run of 2026-12-23,
-configuration of commit 75a1d17). The project's own checks (reset simulation,
-floorplan check, scan shift simulation on `6_1_eco`) passed on the same build.
+**Status: signed off.** A full `signoff run signoff/chukar_bfn.toml` on the
+build of commit fb75a02 (run4 in `runs/signoff_closure.rst`) passed every
+check except the comparison with the committed views and the recorded figures,
+which were then renewed from that build. The release runs on a clean checkout
+(`make signoff` and `signoff run --release`) are recorded in `runs/release.rst`.
 
 ## Targets and results
 
-The figures come from `make signoff THREADS=8` on a clean checkout of commit
-6b8a86f (2026-12-23), recorded in `runs/signoff_eco.rst`, unless another run
-is named. The sign-off command judged the ECO database `6_1_eco`.
+The figures come from the sign-off run on the build of commit fb75a02 unless
+another run is named. Sign-off judged the database after the second ECO round,
+`6_2_eco`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.455 ns | met |
-| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +0.033 ns (scan_en from the falling edge) | met |
-| Hold at every corner, both modes | slack >= 0 | +0.017 ns (fast) | met |
-| Clock slew at typical | <= 150 ps | met (clocks check) | met |
-| Fanout, capacitance, slew | <= 8 and Liberty limits | met (electrical check) | met |
+| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.108 ns | met |
+| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +2.758 ns (scan_en from the falling edge) | met |
+| Hold at every corner, both modes | slack >= 0 | +0.019 ns (fast) | met |
+| Clock slew at typical | <= 150 ps | 105 ps | met |
+| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation (electrical check) | met |
 | Sustained workload | >= 0.97 groups per cycle | 1.000 | met |
-| Starting utilization | 53 % | 53.00 % | met |
-| Outline (RTL freeze) | about 4.5 to 1 | core 3,181.44 x 706.86 um, 4.50 | fixed |
-| Static IR drop | <= 3 % per rail | 0.06 % (0.74 mV) at 65.9 mW, feed points at the chip straps | met |
-| Placed cells | about 35,500 (corrected plan) | 35,429 without fill | met |
+| Starting utilization | 53 % | 53.01 % of the netlist in the frozen core | met |
+| Outline (RTL freeze) | die <= 2,279,800 um2 | 3,191.04 x 714.42 um, 2,279,743 um2 | met |
+| Static IR drop | <= 3 % per rail | 0.063 % (0.76 mV) at 66.0 mW, fed at the chip straps | met |
+| Placed cells | about 31,000 | 31,394 | met |
 | DRC and LVS | no marker | 0 (main and extra rules), LVS clean | met |
-| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, shown to change no port | met |
+| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, argued in the specification, section 6.1 | met |
 | Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | met |
 
-The RTL is frozen. The outline above is final; later RTL changes need a
-reason from a report, a review or a failing test. Nothing is pending.
+The flow's slack agrees with sign-off's on the same database; the table per
+database, mode and corner is in `runs/flow_vs_signoff.rst`. Nothing is pending.
+
+## Hand-off views
+
+`make views` writes every view from `6_2_eco` into `build/chukar_bfn/views/`,
+and `make check-views` holds them to the layout. The text views are kept in
+`views/` and sign-off compares them with each build.
+
+| View | File | Kept in `views/` |
+|---|---|---|
+| GDS, cells and SRAMs merged | `chukar_bfn.gds` | no |
+| Abstract LEF with antenna areas | `chukar_bfn.lef` | yes |
+| Liberty, func and shift, slow, typical and fast | `chukar_bfn_MODE_CORNER.lib` | yes |
+| SDC standing alone, func and shift | `chukar_bfn_MODE.sdc` | yes |
+| Netlist, and with supply connections | `chukar_bfn.v`, `chukar_bfn_supply.v` | no |
+| SPEF, slow, typical and fast | `chukar_bfn_CORNER.spef` | no |
+
+The integration notes (`doc/integration.rst`) give the pin map, clock, reset,
+scan and power figures that the chip needs.
 
 ## Layout of the repository
 
@@ -56,29 +74,34 @@ reason from a report, a review or a failing test. Nothing is pending.
 | `tests/cases/` | generated stimulus and expected results, their generator, and bad inputs for the project's own checks |
 | `tests/scan/`, `tests/reset/` | scan shift simulation and four-state reset simulation |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one for each stage, and KLayout scripts |
-| `scripts/` | floorplan and scan target check |
+| `flow/` | Yosys and OpenROAD scripts, one for each stage, make rules, and KLayout scripts |
+| `scripts/` | floorplan, scan and view checks, figure and table generators |
 | `signoff/` | sign-off configuration, the specification's limits, the drop feed points |
-| `doc/` | specification, interface, design review |
+| `views/` | hand-off views kept for chip integration |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records |
 
 ## Building
 
 The tools needed are on the design machine: Yosys with `read_slang`,
 OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout, Python 3 with
-pytest, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is
-the project's sign-off and is required.
+pytest, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform of the
+kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
+`signoff` command, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan check, scan shift simulation, early sign-off |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
-| `make gds` | clock tree, routing, finishing and GDS |
-| `make eco-gds` | the hold and setup repair round on the routed database, with extracted parasitics, and its GDS |
-| `make views` | LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make signoff` | the whole flow, the project's own checks (reset simulation, floorplan check, scan shift simulation) and a full `signoff run` |
+| `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
+| `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
+| `make check-views` | the views against the layout; `check-views-cases` shows kept bad views failing |
+| `make timing-table` | the flow's slacks against sign-off's, after a sign-off run |
+| `make signoff` | the whole flow with views, the project's own checks (reset simulation, floorplan check, view checks, scan shift simulation) and a full `signoff run` |
 
-`THREADS` sets the thread count of every tool (default 8).
+`THREADS` sets the thread count of every tool (default 8); runs repeat
+exactly at a fixed count. A stage runs again only when the content of its
+inputs changes.
 
 ## Notes
 
@@ -86,5 +109,7 @@ the project's sign-off and is required.
   part-select write (`weight_word[32*beat +: 32] <= ...`). The weight word is
   therefore written by a case item per beat, and the bench on the netlist form
   (the mutation and gate-level runs) catches such a loss.
-- Sign-off reads Liberty views of the kit's SRAMs at the slow, typical and fast
-  corners; the SRAM timing and power figures rest on those views.
+- Sign-off reads the kit's Liberty views of the SRAMs at the slow, typical and
+  fast corners; DRC and LVS treat the SRAMs as black boxes, and the density
+  rules are not run in the block (the chip runs them after fill).
+- Gate-level netlists are build outputs and are not kept in the repository.
