@@ -1,0 +1,514 @@
+==============================
+Chukar-BFN Integration Notes
+==============================
+
+Chukar-BFN is a flat hard macro on IHP SG13G2, 3,191.04 by 714.42 um,
+clocked at 137.5 MHz. The payload processor carries two identical instances,
+one for each sub-band. Each lies between its own channelizer to the north and
+its own beam router to the south, and the two are integrated alike. These
+notes give what the chip needs to place, connect and time them. The port
+behaviour is specified in the Chukar-BFN Interface, and the design of the
+block in the Chukar-BFN Specification.
+
+Figures were measured on the full run of commit fb75a02, 2026-12-24, unless
+another run is named. Its database after the second ECO round
+(``6_2_eco``), the one that sign-off reads, gave them. Each ECO round of
+that run (``6_final`` to ``6_1_eco``, then ``6_1_eco`` to ``6_2_eco``)
+started from a fresh extraction. The sign-off of the run passed its layout,
+timing, power and drop checks. The two checks that compare the build with
+the repository (the committed views and the recorded figures) were renewed
+from this build afterwards. The release record of the project gives the
+sign-off of the clean checkout.
+
+The figures are printed by ``scripts/integration_figures.tcl`` with the flow
+settings of the same commit and the views' SPEF, one corner per session,
+with ``CORNER`` set to ``slow``, ``typ`` or ``fast``:
+
+.. code-block:: text
+
+   DATABASE=build/chukar_bfn/6_2_eco.odb CHAINS=build/chukar_bfn/scan_chains.txt \
+   SPEF=build/chukar_bfn/views/chukar_bfn_typ.spef CORNER=typ \
+   openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
+
+Without ``SPEF`` the script extracts the block itself, as the views are
+extracted, and writes the parasitics to ``WORK_DIR``. Figures marked as
+estimates were not measured.
+
+1. Placement and outline
+========================
+
+Each instance is placed R0, with the feed pins facing the channelizer and the
+beam pins facing the beam router. Clock, reset and scan then enter at the
+west end. Other orientations were not examined. Table 1 gives the outline and
+the layers in use.
+
+Table 1. Outline and layers.
+
+================  =================================================================
+Item              Value
+================  =================================================================
+Die               3,191.04 x 714.42 um, origin at the south-west corner
+Core              x = 4.80 to 3,186.24 um, y = 3.78 to 710.64 um
+Signal wires      Metal1 to Metal5
+Supply wires      Metal1 rails, Metal5 over the SRAM rows, TopMetal1 stripes
+TopMetal2         No shape
+Metal fill        None on any layer
+Signal pins       36 north, 42 south, 20 west, none east
+================  =================================================================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
+may route over the block on TopMetal2 only. The chip's TopMetal2 power straps
+over the block feed the block's supply (section 7), and chip signals on
+TopMetal2 share the layer with them. No chip cell is placed inside the die.
+The strip between the die edge and the core holds no cell of the block
+either. Each signal pin is reached from outside the die, on its own layer and
+in that layer's direction.
+
+2. Pins
+=======
+
+The signal pins lie on the die edge. A position is the centre of the pin
+shape, in um from the south-west corner of the die. The north and south pins
+are Metal4 shapes 0.20 um wide that reach 0.72 um into the die, at a pitch of
+0.96 um. The west pins are Metal3 shapes 0.20 um high that reach 0.72 um into
+the die, at a pitch of 0.84 um. Except for ``scan_in``, bus bits are not in
+bit order along the edge. The neighbours may order their pins to match, or
+the chip's wires may cross outside the block.
+
+2.1 North edge
+--------------
+
+The north pins lie within the north channel, between the feed SRAMs F0 and
+F1, from x = 1,578.72 to 1,612.32 um. Table 2 lists them from west to east.
+Their centres are at y = 714.06 um.
+
+Table 2. North pins, Metal4.
+
+=========  ====================  =========  ====================  =========  ====================
+x (um)     Pin                   x (um)     Pin                   x (um)     Pin
+=========  ====================  =========  ====================  =========  ====================
+1,578.72   ``feed_in_data[1]``   1,590.24   ``feed_in_data[2]``   1,601.76   ``feed_in_data[7]``
+1,579.68   ``feed_in_data[11]``  1,591.20   ``feed_in_data[18]``  1,602.72   ``feed_in_valid``
+1,580.64   ``feed_in_data[25]``  1,592.16   ``feed_in_data[22]``  1,603.68   ``feed_in_data[28]``
+1,581.60   ``feed_in_data[12]``  1,593.12   ``feed_in_data[19]``  1,604.64   ``feed_in_data[21]``
+1,582.56   ``feed_in_data[9]``   1,594.08   ``feed_in_data[15]``  1,605.60   ``feed_in_data[23]``
+1,583.52   ``feed_in_data[26]``  1,595.04   ``feed_in_data[10]``  1,606.56   ``feed_in_data[24]``
+1,584.48   ``feed_in_data[20]``  1,596.00   ``feed_in_data[3]``   1,607.52   ``feed_in_ready``
+1,585.44   ``feed_in_data[16]``  1,596.96   ``feed_in_data[27]``  1,608.48   ``feed_in_data[31]``
+1,586.40   ``feed_in_data[8]``   1,597.92   ``feed_in_data[13]``  1,609.44   ``feed_in_data[29]``
+1,587.36   ``feed_in_type``      1,598.88   ``feed_in_data[14]``  1,610.40   ``feed_in_data[5]``
+1,588.32   ``feed_in_data[6]``   1,599.84   ``feed_in_data[30]``  1,611.36   ``feed_in_last``
+1,589.28   ``feed_in_data[4]``   1,600.80   ``feed_in_data[17]``  1,612.32   ``feed_in_data[0]``
+=========  ====================  =========  ====================  =========  ====================
+
+2.2 South edge
+--------------
+
+The south pins lie within the south channel, between the feed SRAMs F2 and
+F3, from x = 1,575.84 to 1,615.20 um. Table 3 lists them from west to east.
+Their centres are at y = 0.36 um.
+
+Table 3. South pins, Metal4.
+
+=========  =====================  =========  =====================  =========  =====================
+x (um)     Pin                    x (um)     Pin                    x (um)     Pin
+=========  =====================  =========  =====================  =========  =====================
+1,575.84   ``beam_out_data[7]``   1,589.28   ``beam_out_data[12]``  1,602.72   ``beam_out_data[31]``
+1,576.80   ``beam_out_beam[0]``   1,590.24   ``beam_out_data[11]``  1,603.68   ``beam_out_data[6]``
+1,577.76   ``beam_out_data[2]``   1,591.20   ``beam_out_data[10]``  1,604.64   ``beam_out_last``
+1,578.72   ``beam_out_data[27]``  1,592.16   ``beam_out_data[29]``  1,605.60   ``beam_out_beam[2]``
+1,579.68   ``beam_out_data[5]``   1,593.12   ``beam_out_beam[4]``   1,606.56   ``beam_out_beam[5]``
+1,580.64   ``beam_out_data[23]``  1,594.08   ``beam_out_beam[3]``   1,607.52   ``beam_out_data[13]``
+1,581.60   ``beam_out_data[22]``  1,595.04   ``beam_out_data[30]``  1,608.48   ``beam_out_data[18]``
+1,582.56   ``beam_out_data[3]``   1,596.00   ``beam_out_data[25]``  1,609.44   ``beam_out_data[24]``
+1,583.52   ``beam_out_data[1]``   1,596.96   ``beam_out_data[0]``   1,610.40   ``beam_out_data[4]``
+1,584.48   ``beam_out_valid``     1,597.92   ``beam_out_type``      1,611.36   ``beam_out_beam[1]``
+1,585.44   ``beam_out_ready``     1,598.88   ``beam_out_data[17]``  1,612.32   ``beam_out_data[16]``
+1,586.40   ``beam_out_data[19]``  1,599.84   ``beam_out_data[20]``  1,613.28   ``beam_out_data[26]``
+1,587.36   ``beam_out_data[8]``   1,600.80   ``beam_out_data[9]``   1,614.24   ``beam_out_data[15]``
+1,588.32   ``beam_out_data[14]``  1,601.76   ``beam_out_data[28]``  1,615.20   ``beam_out_data[21]``
+=========  =====================  =========  =====================  =========  =====================
+
+2.3 West edge
+-------------
+
+The west pins form two groups in the logic band between the SRAM rows. The
+scan outputs, ``rst_n``, ``scan_mode`` and ``scan_en`` lie at y = 353.22 to
+361.62 um. The scan inputs and ``clk`` lie at y = 580.86 to 587.58 um. Table 4
+lists them from south to north. Their centres are at x = 0.36 um.
+
+Table 4. West pins, Metal3.
+
+=========  ===============  =========  ===============
+y (um)     Pin              y (um)     Pin
+=========  ===============  =========  ===============
+353.22     ``scan_out[2]``  361.62     ``scan_out[0]``
+354.06     ``scan_out[7]``  580.86     ``scan_in[7]``
+354.90     ``scan_out[1]``  581.70     ``scan_in[6]``
+355.74     ``scan_out[5]``  582.54     ``scan_in[5]``
+356.58     ``scan_out[3]``  583.38     ``scan_in[4]``
+357.42     ``rst_n``        584.22     ``scan_in[3]``
+358.26     ``scan_out[4]``  585.06     ``scan_in[2]``
+359.10     ``scan_mode``    585.90     ``scan_in[1]``
+359.94     ``scan_out[6]``  586.74     ``scan_in[0]``
+360.78     ``scan_en``      587.58     ``clk``
+=========  ===============  =========  ===============
+
+3. Clock
+========
+
+``clk`` enters on Metal3 at the west end (y = 587.58 um). The pin drives two
+buffers, the first of the register tree and the first of the SRAM branch.
+Each corner was read in a session of its own, with the OpenROAD platform's
+revision of the kit's standard-cell Liberty, the kit's SRAM Liberty of that
+corner and the views' SPEF of that corner. The SPEF comes from the kit's
+nominal extraction rules with capacitance scaled by 1.12 at slow and 0.88 at
+fast, and resistance kept. The register figures cover the 3,024 flip-flop
+clock pins and the SRAM figures the 12 SRAM clock pins.
+
+Table 5 gives the insertion delay in two conditions. The upper rows drive
+the pin with an sg13g2_buf_4, as the block's constraints do, and take an
+arrival as the mean of the early and the late arrival under the 5 % derate.
+Sign-off reports the same mean register arrival. The lower rows come from
+the views' own clock reports, which take the pin at 0.15 ns input slew
+without a driver and with nominal delays, as the timing models do.
+
+Table 5. Clock insertion delay from the clk pin.
+
+=================================  ================  ================  ================
+Figure                             Slow              Typical           Fast
+                                   (1.08 V, 125 C)   (1.20 V, 25 C)    (1.32 V, -40 C)
+=================================  ================  ================  ================
+Driven by sg13g2_buf_4
+Registers, earliest                2.710 ns          1.697 ns          1.150 ns
+Registers, mean                    2.910 ns          1.841 ns          1.250 ns
+Registers, latest                  3.346 ns          2.125 ns          1.440 ns
+SRAM clock pins, mean              2.189 ns          1.384 ns          0.941 ns
+SRAM advance over register mean    0.721 ns          0.457 ns          0.309 ns
+Load at the clk pin                0.114 to 0.115    0.105 to 0.106    0.097 pF
+                                   pF                pF
+At 0.15 ns slew, no driver
+Registers, earliest                2.573 ns          1.642 ns          1.135 ns
+Registers, mean                    2.773 ns          1.785 ns          1.235 ns
+Registers, latest                  3.209 ns          2.069 ns          1.424 ns
+SRAM clock pins, earliest          2.029 ns          1.317 ns          0.923 ns
+SRAM clock pins, mean              2.047 ns          1.328 ns          0.930 ns
+SRAM advance, each pin             0.707 to          0.443 to          0.294 to
+                                   0.744 ns          0.467 ns          0.312 ns
+=================================  ================  ================  ================
+
+The SRAM clock pins are clocked ahead of the registers by design. The advance
+gives each SRAM read that much more time to reach its DOUT capture registers,
+and it covers the SRAM input hold (Chukar-BFN Specification, section 4.4).
+It is set to 0.70 ns at the slow corner and measures 0.721 ns on the
+extracted block. It shrinks at the faster corners with the rest of the tree.
+The advance needs nothing from the chip.
+
+The port budgets of section 4 count from the mean register arrival. The chip
+therefore balances against the mean register insertion delay of Table 5 and
+not against the SRAM branch. It treats the block's clk pin as a clock sink
+whose insertion delay is the mean of Table 5 for the slew that the chip
+delivers at the pin. With the sg13g2_buf_4 drive this is 2.910 ns at the
+slow corner (1.841 ns typical, 1.250 ns fast), and at 0.15 ns slew it is
+2.773 ns (1.785 ns typical, 1.235 ns fast). The port registers of the
+channelizer and the beam router are then clocked together with the block's
+mean register. Any offset from that alignment is taken from or added to
+every port budget. Note that the minimum clock-tree path of the timing model
+is the earliest SRAM clock pin (2.029 ns at slow) and its maximum is the
+latest register (3.209 ns), so neither is the balance point. The two
+instances are balanced alike, and in shift mode the same tree runs at
+50 MHz.
+
+4. Port budgets and timing models
+=================================
+
+4.1 Port budgets
+----------------
+
+Table 6 gives the specification's port budgets in each timing mode. A budget
+is the time outside the block, counted from the mean register clock arrival
+of section 3. The block's constraints drive every input with an sg13g2_buf_4
+and load every output with 15 fF. The setup uncertainty is 0.22 ns and the
+hold uncertainty 0.05 ns in both modes. The time left inside the block is
+derived in the Chukar-BFN Specification, section 5.4. The SDC views state
+each budget against the clock pin of one register
+(``g_lane[1].multiply_lane.weight_i_held[5]_reg/CLK``), the one nearest the
+mean register arrival at all three corners.
+
+Table 6. Port budgets outside the block, maximum and minimum.
+
+===========  ======================================  ===  ========================  ========================
+Group        Ports                                   Dir  ``func`` (7.27 ns)        ``shift`` (20.0 ns)
+===========  ======================================  ===  ========================  ========================
+Feed input   ``feed_in_valid``, ``feed_in_type``,    in   2.9 ns, 0.0 ns            2.9 ns, 0.0 ns
+             ``feed_in_last``, ``feed_in_data``
+Feed ready   ``feed_in_ready``                       out  3.6 ns, 0.0 ns            3.6 ns, 0.0 ns
+Beam output  ``beam_out_valid``, ``beam_out_type``,  out  2.9 ns, 0.0 ns            2.9 ns, 0.0 ns
+             ``beam_out_last``, ``beam_out_beam``,
+             ``beam_out_data``
+Beam ready   ``beam_out_ready``                      in   3.6 ns, 0.0 ns            3.6 ns, 0.0 ns
+Scan input   ``scan_in``                             in   3.6 ns, 0.0 ns            10.0 ns, 0.0 ns
+Scan output  ``scan_out``                            out  3.6 ns, 0.0 ns            10.0 ns, 0.0 ns
+Scan enable  ``scan_en``                             in   Held at 0                 2.0 ns, 0.0 ns after the
+                                                                                    falling edge
+Test mode    ``scan_mode``                           in   Held at 0                 Held at 1
+Reset        ``rst_n``                               in   Asynchronous (section 5)  Held at 1
+===========  ======================================  ===  ========================  ========================
+
+4.2 Timing models
+-----------------
+
+Each Liberty model is written from the database after the second ECO round
+with the views' SPEF of its corner, one corner per session, so that a model
+sees only its own corner. There is a model for each corner (slow, typical,
+fast) and each mode (``func``, ``shift``). A model holds the setup and hold
+of the clocked inputs and the clock-to-output delay of the outputs against
+the clk pin, as its mode times them, with the block's clock tree inside
+those figures. It also holds the minimum and maximum clock-tree path of
+``clk``. The delays are nominal for the corner. Setup and hold are taken at
+0.15 ns input slew, and the output tables start from no load beyond the
+port's own.
+
+The models leave out the following:
+
+- A driving cell. The chip's own driver and its wire to each pin are timed at
+  the chip.
+- OCV derate and clock uncertainty, which the chip applies with its own
+  values.
+- Metal fill, which the block does not have (section 8).
+- The timing of ``rst_n``, which is asynchronous at the pin (section 5).
+- The paths inside the block, which its sign-off timed with 5 % OCV.
+
+The standard cells inside the models are timed with the OpenROAD platform's
+revision of the kit's Liberty, as in sign-off, and the SRAMs with the kit's
+Liberty views. The kit has no SRAM view at -40 C, so the fast models use the
+SRAMs at 1.32 V and -55 C beside the standard cells at 1.32 V and -40 C.
+
+5. Reset
+========
+
+``rst_n`` is asserted low asynchronously and released through a two-stage
+synchronizer. Its minimum assertion is 4 cycles of ``clk`` with the clock
+running. From assertion until two cycles after release ``feed_in_ready`` and
+``beam_out_valid`` are low, so no transfer takes place on either stream. A
+beat offered in the first cycle in which ``feed_in_ready`` is high again is
+taken as the first beat of a frame or packet.
+
+Reset clears the control state. Every frame slot is freed, the result FIFO is
+emptied, the status counters are cleared, bank A becomes active, and both
+control registers hold length 0 and shift 0. Buffered frames, beams in
+flight, and any frame or packet cut by the reset are lost. SRAM contents are
+undefined afterwards, so the weights and both control registers must be
+written again before frames are sent.
+
+The channelizer and the beam router are reset with the block, by the same
+``rst_n``. The block assumes that each of them enters reset within two cycles
+of the assertion. Four cycles then hold both sides of each stream in reset
+together for at least two cycles, so that neither side offers a beat from
+before the reset when the other leaves it.
+
+``rst_n`` has no clocked budget, and its release may come at any time
+relative to ``clk`` because it is synchronized inside. Inside the block the
+wire from the pin to the synchronizer is bounded at 2.0 ns. In the ``shift``
+mode ``rst_n`` is held high, and in scan mode the synchronizer is bypassed
+(section 6).
+
+6. Scan
+=======
+
+The block has full scan in eight chains. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and Table 7 gives the lengths. The two flip-flops of the
+reset synchronizer are not scanned. The flow writes the order of every chain
+to ``build/chukar_bfn/scan_chains.txt``.
+
+Table 7. Scan chains.
+
+=====  ================  =================  ============
+Chain  Input             Output             Flip-flops
+=====  ================  =================  ============
+0      ``scan_in[0]``    ``scan_out[0]``    376
+1      ``scan_in[1]``    ``scan_out[1]``    376
+2      ``scan_in[2]``    ``scan_out[2]``    377
+3      ``scan_in[3]``    ``scan_out[3]``    376
+4      ``scan_in[4]``    ``scan_out[4]``    376
+5      ``scan_in[5]``    ``scan_out[5]``    376
+6      ``scan_in[6]``    ``scan_out[6]``    376
+7      ``scan_in[7]``    ``scan_out[7]``    377
+Total                                       3,010
+=====  ================  =================  ============
+
+The chains shift at 50 MHz, and a load takes 377 cycles, 7.54 us.
+``scan_mode`` is held high for the whole test and low in operation.
+``scan_en`` is high while the chains shift and low in operation. It must be
+launched from the falling edge of ``clk`` and reach the pin 0 to 2.0 ns after
+that edge, because the ``shift`` mode times it in that window at every scan
+flip-flop, clock gate and SRAM enable. Inside the block the pin drives one
+sg13g2_buf_16 placed 10 um from it, which feeds a trunk of sg13g2_buf_16
+along the centre line of the logic band. Branch and leaf buffers below the
+trunk drive 8 loads each. The chip therefore sees 0.018 to 0.020 pF at the
+pin (slow to fast). ``scan_in`` and ``scan_out`` each have 10.0 ns of the
+20 ns cycle outside the block. In scan mode the reset synchronizer is
+bypassed and the internal reset follows ``rst_n``, which is held high while
+the chains shift.
+
+The eight SRAMs are outside the chains. Their enables are held low while
+``scan_en`` is high, so the chains never write or read them during shift.
+Their BIST inputs are tied inactive, and the block has no memory test of its
+own. SRAM contents are undefined after a test.
+
+A reset must follow the end of scan mode, because the synchronizer then holds
+shifted data. ``rst_n`` is asserted for at least 4 cycles with ``scan_mode``
+low, and the weights and control registers are then written again.
+
+7. Power
+========
+
+7.1 Supply pins and straps
+--------------------------
+
+The block's supply pins are its TopMetal1 stripes, which run the full height
+of the die from north to south. Table 8 gives them.
+
+Table 8. Supply pins, TopMetal1.
+
+===  =======  ==========  =====================================  ====================
+Net  Stripes  Width (um)  Centres                                Extent
+===  =======  ==========  =====================================  ====================
+VDD  63       3.20        x = 42.60 + 50.40 n um, n = 0 to 62    y = 0 to 714.42 um
+VSS  63       3.20        x = 17.40 + 50.40 n um, n = 0 to 62    y = 0 to 714.42 um
+===  =======  ==========  =====================================  ====================
+
+The chip feeds the block through TopMetal2 straps that run east to west
+across the stripes, with a via at every crossing of a strap and a stripe of
+the same net. The static drop of the block was computed with the straps of
+Table 9, which give 441 feed points on each rail. The check takes each
+crossing as an ideal feed point, so the straps' own width and resistance are
+the chip's. Straps at a wider pitch or at other positions need the block's
+drop check to be repeated with the chip's positions.
+
+Table 9. TopMetal2 straps assumed by the drop figure.
+
+===  ==============================================  =======  =========
+Net  Strap centres, from the south edge of the die   Pitch    Crossings
+===  ==============================================  =======  =========
+VDD  y = 25 + 100 n um, n = 0 to 6                   100 um   441
+VSS  y = 75 + 100 n um, n = 0 to 6                   100 um   441
+===  ==============================================  =======  =========
+
+7.2 Drop budget
+---------------
+
+The specification's static drop limit is 3 % of 1.2 V, 36 mV on each rail,
+from the chip's supply to any cell. The drops of the chip and of the block
+add, so the limit is shared between them. The block takes 0.5 % (6 mV) on
+each rail, counted from the strap crossings of Table 9. The chip keeps 2.5 %
+(30 mV) from its supply down to those crossings.
+
+The sign-off of the full run of commit fb75a02, 2026-12-24, measured a
+static drop of 0.756 mV (0.063 %) on VSS and 0.721 mV (0.060 %) on VDD at
+66.0 mW with these feed points. The block's share is about eight times the
+larger figure, which covers the higher currents estimated in Table 10. The
+block's own sign-off holds its drop to the whole 3 %, and the share given
+here is the figure that the chip may count on.
+
+7.3 Power by corner and mode
+----------------------------
+
+Table 10 gives the power of one instance, and the payload processor carries
+two. Only the functional figure at the typical corner was measured, with the
+activity of the sustained workload (48 beams of 12-feed clusters), by the
+sign-off of the full run of commit fb75a02, 2026-12-24. It is about 55 mA on
+each rail. The SRAMs take 23.2 mW of it and the clock network 12.7 mW.
+The other figures are estimates on the database of the same run. A
+functional estimate scales the measured figure by the ratio of the corner's
+power to the typical power, both taken with the tool's default activity
+instead of the workload's (0.829 at slow, 1.241 at fast). A shift estimate
+is taken at 50 MHz with the scan inputs toggling in half the cycles, their
+data passing down every chain, and the SRAM enables held low. Leakage in the
+Liberty views is below 0.04 mW at every corner.
+
+Table 10. Power of one instance.
+
+=========  ====================  ====================  ====================
+Mode       Slow                  Typical               Fast
+           (1.08 V, 125 C)       (1.20 V, 25 C)        (1.32 V, -40 C)
+=========  ====================  ====================  ====================
+``func``   54.8 mW (estimate)    66.0 mW (measured)    82.0 mW (estimate)
+``shift``  72.2 mW (estimate)    87.6 mW (estimate)    111.1 mW (estimate)
+=========  ====================  ====================  ====================
+
+8. Checks left to the chip
+==========================
+
+The block's sign-off runs without metal fill and with the SRAMs as black
+boxes in its layout checks. Table 11 gives what the chip must run over the
+block. The results in the block are those of the sign-off of the full run of
+commit fb75a02, 2026-12-24.
+
+Table 11. Checks left to the chip.
+
+================  ==========================================  ============================================
+Item              In the block                                Left to the chip
+================  ==========================================  ============================================
+Metal fill        None on any layer. The rows hold            Fill over the block's area on every layer.
+                  standard-cell filler only.                  Its capacitance is in none of the block's
+                                                              parasitics or models.
+Density           Not run                                     Density rules over the block with the
+                                                              chip's fill
+DRC               No marker from the kit's KLayout deck       DRC with the kit's SRAM layouts in place
+                  (862 rules). The SRAMs were black boxes.
+LVS               Clean. The SRAMs were black boxes.          LVS with the kit's SRAM netlists
+Antenna           Passed on the routed block                  The chip's wires to the block's pins, with
+                                                              the antenna figures of the LEF
+================  ==========================================  ============================================
+
+9. Hand-off views
+=================
+
+``make views`` builds the views of Table 12 from ``6_2_eco``, the database
+that sign-off reads, with ``flow/views.tcl`` and ``flow/extract.tcl``. They
+are written to ``build/chukar_bfn/views/``. The abstract LEF, the six
+Liberty models and the two SDC views are also committed in ``views/`` at the
+top of the repository, and sign-off compares them with each new build. Each
+of them begins with a header naming its generator and the database. The
+GDS, the SPEF and the netlists are build outputs only.
+
+Table 12. Hand-off views.
+
+=======================  ==================================================  ============================
+View                     Contents                                            Variants
+=======================  ==================================================  ============================
+GDS                      Layout of the block with the SRAM and               One
+                         standard-cell layouts merged, standard-cell filler
+                         in the rows, no metal fill
+Abstract LEF             Outline, signal pins on Metal3 and Metal4, supply   One
+                         pins on TopMetal1, obstructions on Metal1 to
+                         TopMetal1, antenna areas of every signal pin
+Netlist                  Gate-level Verilog after the second ECO round,      One
+                         with scan, without filler cells
+Power-connected netlist  The same netlist with the VDD and VSS connection    One
+                         of every cell and SRAM
+Liberty                  Timing model at the ports (section 4.2)             Slow, typical and fast, each
+                                                                             for ``func`` and ``shift``
+SPEF                     Extracted parasitics of the routed block            Slow, typical and fast
+SDC                      Clock, case analysis, drivers, loads and port       ``func`` and ``shift``
+                         budgets (section 4.1)
+=======================  ==================================================  ============================
+
+Table 13 gives the size of each build-only view of the full run of commit
+fb75a02, 2026-12-24, and the SHA-256 sum of the GDS and the SPEF. The GDS is
+written with its dates cleared and the SPEF without the extraction date, so
+that the sums follow the content and not the time of writing.
+
+Table 13. Build-only views of the full run.
+
+========================  ============  ================================================================
+File                      Bytes         SHA-256
+========================  ============  ================================================================
+``chukar_bfn.gds``        39,326,302    36a24021b2d6e0e4522f457de95955227f1623fa32d48863640854589038506d
+``chukar_bfn_slow.spef``  29,760,398    88ae29d8b34ad17df38b09fe24b4db29cd1732d2f8505d24f47d458598bbd617
+``chukar_bfn_typ.spef``   29,767,249    c7a98fd6af7253a464956710dffe0b7c7691d41d1ebadd83b0699a3a14b88b04
+``chukar_bfn_fast.spef``  29,777,460    d1ba1806037d75cb880f47933eccc35c547d3b0a3bd3f21ad774f9fbd7e78040
+``chukar_bfn.v``          3,807,563
+``chukar_bfn_supply.v``   4,749,975
+========================  ============  ================================================================
