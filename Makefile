@@ -179,9 +179,12 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 	    $(FLOW_ENV) THREADS=2 STAGE=$$stage MODE=$$mode CORNER=$$corner SPEF=$(BUILD)/$$spef \
 	    openroad -exit -no_init -no_splash -threads 2 flow/stage_timing.tcl \
 	        > $(BUILD)/logs/stage_timing_$${stage}_$${mode}_$$corner.log 2>&1'
+	# The databases before the last ECO round fail sign-off; only their
+	# figures are wanted here.
 	for database in 5_route 6_final 6_1_eco; do \
 	    signoff run $(SIGNOFF_CONFIG) --only timing -D database=$$database -j $(THREADS) \
-	        --out build/signoff/timing_$$database || exit 1; \
+	        --out build/signoff/timing_$$database; \
+	    test -s build/signoff/timing_$$database/report.json || exit 1; \
 	done
 	$(PYTHON) scripts/timing_table.py --flow $(BUILD)/reports/stage_timing \
 	    --pair 4_cts=5_route=build/signoff/timing_5_route/report.json \

@@ -19,6 +19,11 @@ foreach lef $sram_lefs {
     read_lef $lef
 }
 
+set sram_typ_libs {}
+foreach master $sram_masters {
+    lappend sram_typ_libs $kit_root/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+
 define_corners $corner
 read_liberty -corner $corner [set stdcell_${corner}_lib]
 foreach lib [set sram_${corner}_libs] {

@@ -108,8 +108,16 @@ With all three changed, the flow's slacks on run2's database equal sign-off's
 before extraction were refitted to sign-off's extraction of the baseline's
 final database, net by net: the global route estimate had 1.13 to 1.49 times
 the extracted capacitance, and the Steiner estimate 0.7 times the
-resistance. The run record on correlation
-(flow_vs_signoff.rst) gives the table per database, mode and corner.
+resistance. ``make timing-table`` writes flow_vs_signoff.rst, which gives
+the flow's worst slacks against sign-off's per database, mode and corner
+for run4. On the routed, 6_1_eco and 6_2_eco databases the flow and sign-off
+agree to the picosecond. The flow's estimates at the clock tree and at
+global route are judged against sign-off on the routed database that
+followed them, so repair and routing lie between the two. Their largest
+difference is one path, from ``ingest.input_data[31]_reg`` to the write
+enable register of feed bank 1, which the global route estimate put at
++0.200 ns and sign-off at -0.262 ns after detailed routing; the next path
+read +0.032 ns at sign-off. The first ECO round repaired it.
 
 5. ECO rounds
 =============
