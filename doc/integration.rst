@@ -269,6 +269,17 @@ those figures. It also holds the minimum and maximum clock-tree path of
 0.15 ns input slew, and the output tables start from no load beyond the
 port's own.
 
+``make check-views`` holds each model to the block's own timing on the
+routed database, at the same input slew, at loads of 15 fF and 60 fF. Setup
+and hold must agree within 1 ps, since the writer takes them from the block
+and only rounding separates the two. Clock to output must agree within 2 ps
+at 15 fF and 6 ps at 60 fF, because the model puts the whole load on the
+driver where the block sees it through the port's wire. The model's early
+clock to output comes from the late arrival and may exceed the block's by up
+to 4 %, which the early analysis of the kit's pin capacitance ranges gives.
+The chip should time hold against these models with an early derate of at
+least that much. On the build of commit fb75a02 all 192 comparisons passed.
+
 The models leave out the following:
 
 - A driving cell. The chip's own driver and its wire to each pin are timed at
