@@ -20,4 +20,5 @@ baseline, 48e89e3  sign-off    +0.033      0         +0.017    0         n/a    
 run2               sign-off    +0.009      0         +0.028    0         n/a       n/a           signoff_closure.rst
 run3               sign-off    +0.002      0         -0.005    0         0, 0      466,200       signoff_closure.rst
 run4, fb75a02      sign-off    +0.108      0         +0.019    0         0, 0      468,897       signoff_closure.rst
+release, bdffb62   sign-off    +0.108      0         +0.019    0         0, 0      468,897       release.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -15,17 +15,18 @@ The routed block, 3,191.04 x 714.42 um, from the full run of commit fb75a02:
 SRAM rows along the north and south edges (weight macros at the ends, feed
 macros beside the centre channels), the logic band between them.
 
-**Status: signed off.** A full `signoff run signoff/chukar_bfn.toml` on the
-build of commit fb75a02 (run4 in `runs/signoff_closure.rst`) passed every
-check except the comparison with the committed views and the recorded figures,
-which were then renewed from that build. The release runs on a clean checkout
-(`make signoff` and `signoff run --release`) are recorded in `runs/release.rst`.
+**Status: signed off, release 1.0.** On a clean checkout, `make signoff
+THREADS=8` rebuilt the block and passed the project's own checks and a full
+sign-off run, and `signoff run signoff/chukar_bfn.toml --release` on that
+build printed `SIGNOFF PASS chukar_bfn: 31 passed; not applicable: frozen,
+levels, faults`. Commands, verdicts, figures and view checksums are in
+`runs/release.rst`; the tag `v1.0` marks the release.
 
 ## Targets and results
 
-The figures come from the sign-off run on the build of commit fb75a02 unless
-another run is named. Sign-off judged the database after the second ECO round,
-`6_2_eco`.
+The figures come from the release run (`runs/release.rst`); the full run of
+commit fb75a02 gave the same figures, since the flow repeats exactly at 8
+threads. Sign-off judged the database after the second ECO round, `6_2_eco`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
