@@ -211,11 +211,12 @@ Beat  Bits      Field
 3     31:16     Accumulator saturations
 3     15:0      Output saturations
 4     4:0       Buffer occupancy, slots filling or full (0 to 16)
+4     7:5       Revision code: 0 in revision 1.0, 1 in revision 1.1
 4     8         Active bank (0 for bank A, 1 for bank B)
 4     9         Swap pending: a SWAP was executed and the old active bank is still
                 in use, so a WEIGHT, CONTROL or SWAP would be held
-4     31:10     Zero
-4     7:5       Zero
+4     10        Error summary (revision 1.1; zero in revision 1.0)
+4     31:11     Zero
 ====  ========  ====================================================================
 
 The counters and flags are sampled in the cycle in which the STATUS header is
@@ -224,6 +225,13 @@ packets follow the input stream order exactly. The others depend on how far
 the pipeline has progressed: each lies between its value for the frames whose
 last beam sample left before the STATUS header was transferred, and its value
 for the frames accepted before it.
+
+The error summary is set by every count of a dropped frame or a malformed
+packet and is sampled with the counters, which clears it. Bit 10 of a packet
+is therefore 1 exactly when either of the two counters in beat 1 has advanced
+since the previous status packet was sampled, or since reset for the first
+packet. Software that polls the status can skip reading the counters when the
+bit is 0, and can tell the revisions apart by bits 7:5.
 
 4. Banks and control registers
 ==============================
@@ -271,6 +279,17 @@ Status packet and beam samples           A status packet is sent whole between t
                                          otherwise free.
 Second STATUS while one is pending       The ingest stalls with the header until the first packet has been
                                          sent. No beat is lost.
+STATUS header inside a frame             The header breaks the frame. The drop is counted ahead of the
+                                         STATUS in stream order, so the packet that the header requests shows
+                                         the drop in beat 1 and sets the error summary.
+Malformed STATUS header                  The header is counted as a malformed packet and not executed. The
+                                         error summary of the next status packet is set.
+Drop or malformed packet while a status  The packet being sent was sampled before the event. The event sets
+packet is sent                           the error summary of the next packet.
+Back-to-back STATUS headers              Each header samples and clears the error summary, so the second
+                                         packet shows only the events between the two headers in stream
+                                         order.
+First status packet after reset          The error summary shows the events since reset. Reset clears it.
 =======================================  ===================================================================
 
 6. Flow control
