@@ -142,7 +142,7 @@ scan-check: $(BUILD)/3_place.odb
 # The landing checks, each run even when an earlier one fails
 CI_STEPS = model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case \
            check-outline-case \
-           scan-check signoff-early
+           scan-check signoff-early eco-model-test eco-function
 
 ci:
 	@passed=0; failed=0; \
@@ -156,6 +156,7 @@ ci:
 
 include flow/backend.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ============================================================================
 # Flow against sign-off
@@ -199,10 +200,12 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 # ============================================================================
 # The whole build from a clean checkout with its views, the project's own
 # checks on the final database and the views, then the sign-off command.
+# Release 1.0 first, then revision 1.1 by its ECO on the 1.0 database.
 signoff: views
 	$(MAKE) --no-print-directory reset-check check-floorplan check-views check-views-cases
 	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/$(FINAL).odb --chains $(BUILD)/scan_chains.txt --threads 4
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory eco-signoff
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,412 @@
+# ----------------------------------------------------------------------------
+# metal_eco.tcl : revision 1.1 status bits on the spare cells
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/backend_settings.tcl
+set build_dir $::env(BUILD_DIR)
+set eco_dir   $::env(ECO_DIR)
+set source    $::env(ECO_SOURCE)
+set target    $::env(ECO_TARGET)
+file mkdir $eco_dir/reports
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Read
+# ============================================================================
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $stdcell_slow_lib
+read_liberty -corner fast $stdcell_fast_lib
+foreach lib $sram_slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $sram_fast_libs {
+    read_liberty -corner fast $lib
+}
+
+read_db $build_dir/$source.odb
+
+source flow/corner_rc.tcl
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+foreach layer [array names route_adjustment] {
+    set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+
+# Nets of release 1.0 that the change taps, found by their function
+source $eco_dir/taps.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Snapshot
+# ============================================================================
+# Pins of every net, to find the nets that the change touches. Only those
+# lose their wires. Masters and places of every instance, to show that no
+# base layer changes.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    return [lsort $pins]
+}
+
+proc base_signature {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        lappend cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $cells]
+}
+
+array set before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set before([$net getName]) [net_signature $net]
+}
+set base_before [base_signature $block]
+
+# The global router follows every change from here on.
+global_route -start_incremental
+
+# ============================================================================
+# Queries
+# ============================================================================
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc loads {net} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend result $iterm
+        }
+    }
+    return $result
+}
+
+proc centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [location [$iterm getInst]] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# A spare is free while every input but its clock sits on a tie cell.
+proc spare_free {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set source [driver $net]
+        if {$source eq "NULL" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc take_spare {master point} {
+    set best NULL
+    set best_distance 1e9
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || ![spare_free $inst]} continue
+        set gap [distance [location $inst] $point]
+        if {$gap < $best_distance} {
+            set best $inst
+            set best_distance $gap
+        }
+    }
+    if {$best eq "NULL"} {
+        error "metal ECO: no free spare $master"
+    }
+    puts [format "ECO: %-28s %-16s at %7.1f %7.1f, %6.1f um from the anchor" \
+        [$best getName] $master {*}[location $best] $best_distance]
+    lappend ::spares_used $best
+    $best setDoNotTouch 0
+    return $best
+}
+
+# Of the nets that carry a tap's function, the one with a pin nearest to
+# the point. Hold delay cells are passed over, because they are slow.
+proc tap {name point} {
+    set best NULL
+    set best_distance 1e9
+    foreach net_name $::eco_taps($name) {
+        set net [$::block findNet $net_name]
+        if {$net eq "NULL"} {
+            # Bus bits are escaped in the database
+            set net [$::block findNet [string map {[ \\[ ] \\]} $net_name]]
+        }
+        if {$net eq "NULL"} {
+            error "metal ECO: tap $name names $net_name, which the database lacks"
+        }
+        set source [driver $net]
+        if {$source ne "NULL" && [string match sg13g2_dlygate* [[[$source getInst] getMaster] getName]]} continue
+        foreach iterm [$net getITerms] {
+            set gap [distance [location [$iterm getInst]] $point]
+            if {$gap < $best_distance} {
+                set best $net
+                set best_distance $gap
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        error "metal ECO: no net for tap $name"
+    }
+    puts [format "ECO: tap %-20s %-32s %6.1f um from the anchor" $name [$best getName] $best_distance]
+    return $best
+}
+
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc new_net {name} {
+    return [odb::dbNet_create $::block $name]
+}
+
+set spares_used {}
+
+# The tie-high cell nearest to a point, for a constant input
+proc tie_high {point} {
+    set best NULL
+    set best_distance 1e9
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+        set gap [distance [location $inst] $point]
+        if {$gap < $best_distance} {
+            set best $inst
+            set best_distance $gap
+        }
+    }
+    return [[$best findITerm L_HI] getNet]
+}
+
+# ============================================================================
+# Error summary
+# ============================================================================
+# error_seen next = malformed | dropped | (error_seen & !snapshot). The
+# malformed-packet event arrives last, so it meets only the final NAND.
+set event_net [tap malformed_event_n {0 0}]
+set anchor [centre [loads $event_net]]
+set event_net [tap malformed_event_n $anchor]
+
+set seen_flop [take_spare sg13g2_dfrbpq_1 $anchor]
+set seen_nand [take_spare sg13g2_nand2_2 $anchor]
+set seen_hold [take_spare sg13g2_a21oi_1 $anchor]
+set drop_inv  [take_spare sg13g2_inv_2 $anchor]
+
+set error_seen      [new_net eco_error_seen]
+set error_seen_next [new_net eco_error_seen_next]
+set error_kept_n    [new_net eco_error_kept_n]
+set dropped_event   [new_net eco_dropped_event]
+
+connect $seen_flop D       $error_seen_next
+connect $seen_flop RESET_B [tap reset_n $anchor]
+connect $seen_flop Q       $error_seen
+connect $seen_nand A       $event_net
+connect $seen_nand B       $error_kept_n
+connect $seen_nand Y       $error_seen_next
+connect $seen_hold A1      $error_seen
+connect $seen_hold A2      [tap snapshot_n $anchor]
+connect $seen_hold B1      $dropped_event
+connect $seen_hold Y       $error_kept_n
+connect $drop_inv  A       [tap dropped_event_n $anchor]
+connect $drop_inv  Y       $dropped_event
+
+# ============================================================================
+# Revision code
+# ============================================================================
+# Status word bit 5 is forced high in beat 4, ahead of the select between
+# the status word and the beam samples.
+set word_net [tap status_word_5 {0 0}]
+set word_loads [loads $word_net]
+set anchor [centre $word_loads]
+
+set word5_mux [take_spare sg13g2_mux2_1 $anchor]
+set status_word_5 [new_net eco_status_word_5]
+
+foreach iterm $word_loads {
+    $iterm disconnect
+    $iterm connect $status_word_5
+}
+connect $word5_mux A0 $word_net
+connect $word5_mux A1 [tie_high [location $word5_mux]]
+connect $word5_mux S  [tap status_beat_4 $anchor]
+connect $word5_mux X  $status_word_5
+
+# ============================================================================
+# Error summary snapshot and status word bit 10
+# ============================================================================
+# status_error is sampled with the counters, on the free-running clock with
+# a hold multiplexer, and enters bit 10 of beat 4 as bit 5 does.
+set word_net [tap status_word_10 {0 0}]
+set word_loads [loads $word_net]
+set anchor [centre $word_loads]
+
+set status_flop [take_spare sg13g2_dfrbpq_1 $anchor]
+set status_mux  [take_spare sg13g2_mux2_1 $anchor]
+set word10_gate [take_spare sg13g2_a21oi_1 $anchor]
+set word10_inv  [take_spare sg13g2_inv_2 $anchor]
+
+set status_error      [new_net eco_status_error]
+set status_error_next [new_net eco_status_error_next]
+set status_word_10_n  [new_net eco_status_word_10_n]
+set status_word_10    [new_net eco_status_word_10]
+
+foreach iterm $word_loads {
+    $iterm disconnect
+    $iterm connect $status_word_10
+}
+
+# Release 1.0 selects bit 10 with !beat[2] as well, since the bit was zero
+# in beat 4. That select pin moves to the plain status load.
+set low_selects 0
+foreach iterm $word_loads {
+    foreach pin [[$iterm getInst] getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![$pin isInputSignal]} continue
+        set name [string map {\\ {}} [$net getName]]
+        if {$name ni $eco_taps(status_load_low)} continue
+        $pin disconnect
+        $pin connect [tap status_load [location [$pin getInst]]]
+        incr low_selects
+    }
+}
+if {$low_selects != 1} {
+    error "metal ECO: $low_selects select pins of bit 10 hold !beat\[2\], one expected"
+}
+connect $status_flop D  $status_error_next
+connect $status_flop Q  $status_error
+connect $status_mux  A0 $status_error
+connect $status_mux  A1 $error_seen
+connect $status_mux  S  [tap snapshot [location $status_mux]]
+connect $status_mux  X  $status_error_next
+connect $word10_gate A1 [tap status_beat_4 $anchor]
+connect $word10_gate A2 $status_error
+connect $word10_gate B1 $word_net
+connect $word10_gate Y  $status_word_10_n
+connect $word10_inv  A  $status_word_10_n
+connect $word10_inv  Y  $status_word_10
+
+# ============================================================================
+# Repeaters
+# ============================================================================
+# A new net that spans more than the repeater distance is driven through a
+# free spare buffer beside its driver.
+set eco_repeater_distance 350.0
+foreach net [list $error_seen $status_error $status_error_next $status_word_10] {
+    set source [driver $net]
+    set from [location [$source getInst]]
+    set reach 0.0
+    foreach iterm [loads $net] {
+        set reach [expr {max($reach, [distance $from [location [$iterm getInst]]])}]
+    }
+    if {$reach <= $eco_repeater_distance} continue
+    set repeater [take_spare sg13g2_buf_4 $from]
+    set far [new_net [$net getName]_far]
+    foreach iterm [loads $net] {
+        $iterm disconnect
+        $iterm connect $far
+    }
+    connect $repeater A $net
+    connect $repeater X $far
+    puts [format "ECO: repeater on %s, %.0f um from its driver" [$net getName] $reach]
+}
+
+# Spares in use stay out of reach of any later repair, as free ones are.
+foreach inst $spares_used {
+    $inst setDoNotTouch 1
+}
+
+# ============================================================================
+# Check
+# ============================================================================
+# The change is made of connections alone.
+if {[base_signature $block] ne $base_before} {
+    error "metal ECO: an instance was added, moved, resized or removed"
+}
+
+# Spares whose registers the change uses, for the function check
+set renames [open $eco_dir/registers.txt w]
+puts $renames "[$seen_flop getName]=ingest.error_seen_reg"
+puts $renames "[$status_flop getName]=ingest.status_error_reg"
+close $renames
+
+# ============================================================================
+# Route
+# ============================================================================
+set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[info exists before($name)] && $before($name) eq [net_signature $net]} continue
+    lappend touched $net
+}
+puts "ECO: [llength $touched] nets touched"
+
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_$target.rpt
+
+detailed_route \
+    -output_drc $eco_dir/reports/${target}_drc.rpt \
+    -output_maze $eco_dir/reports/${target}_maze.log \
+    -verbose 1
+
+# Diodes would add cells, so an antenna fault stops the stage.
+set antenna_faults [check_antennas -report_file $eco_dir/reports/${target}_antennas.rpt]
+if {$antenna_faults} {
+    error "metal ECO: $antenna_faults nets break the antenna rule"
+}
+
+# Rerouted nets and their lengths
+report_wire_length -net [lmap net $touched {$net getName}] -detailed_route \
+    -file $eco_dir/reports/${target}_nets.csv
+
+if {[base_signature $block] ne $base_before} {
+    error "metal ECO: routing changed an instance"
+}
+
+write_db  $eco_dir/$target.odb
+write_def $eco_dir/$target.def
+write_verilog -remove_cells $finish_fill_cells $eco_dir/$target.v
