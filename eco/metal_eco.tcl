@@ -159,8 +159,11 @@ proc take_spare {master point} {
     return $best
 }
 
-# Of the nets that carry a tap's function, the one with a pin nearest to
-# the point. Hold delay cells are passed over, because they are slow.
+# Of the nets that carry a tap's function and can take one more load under
+# the Liberty fanout limit, the one with a pin nearest to the point. Hold
+# delay cells are passed over, because they are slow.
+set eco_max_fanout 8
+
 proc tap {name point} {
     set best NULL
     set best_distance 1e9
@@ -173,6 +176,7 @@ proc tap {name point} {
         if {$net eq "NULL"} {
             error "metal ECO: tap $name names $net_name, which the database lacks"
         }
+        if {[llength [loads $net]] >= $::eco_max_fanout} continue
         set source [driver $net]
         if {$source ne "NULL" && [string match sg13g2_dlygate* [[[$source getInst] getMaster] getName]]} continue
         foreach iterm [$net getITerms] {
@@ -253,7 +257,8 @@ connect $drop_inv  Y       $dropped_event
 # Revision code
 # ============================================================================
 # Status word bit 5 is forced high in beat 4, ahead of the select between
-# the status word and the beam samples.
+# the status word and the beam samples. The inverted beat bit leaves room
+# under the fanout limit for bit 10.
 set word_net [tap status_word_5 {0 0}]
 set word_loads [loads $word_net]
 set anchor [centre $word_loads]
@@ -265,9 +270,9 @@ foreach iterm $word_loads {
     $iterm disconnect
     $iterm connect $status_word_5
 }
-connect $word5_mux A0 $word_net
-connect $word5_mux A1 [tie_high [location $word5_mux]]
-connect $word5_mux S  [tap status_beat_4 $anchor]
+connect $word5_mux A0 [tie_high [location $word5_mux]]
+connect $word5_mux A1 $word_net
+connect $word5_mux S  [tap status_beat_4_n $anchor]
 connect $word5_mux X  $status_word_5
 
 # ============================================================================

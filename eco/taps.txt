@@ -18,5 +18,6 @@ reset_n             MUX(P("scan_mode"), Q("reset_sync.second_stage"), P("rst_n")
 status_load         (~Q("beam_out_valid") | P("beam_out_ready")) & (Q("output_stage.status_active") | (Q("ingest.status_pending") & ~Q("ingest.snapshot") & ~Q("output_stage.status_hold")))
 status_load_low     ~Q("output_stage.status_beat[2]") & (~Q("beam_out_valid") | P("beam_out_ready")) & (Q("output_stage.status_active") | (Q("ingest.status_pending") & ~Q("ingest.snapshot") & ~Q("output_stage.status_hold")))
 status_beat_4       Q("output_stage.status_beat[2]")
+status_beat_4_n     ~Q("output_stage.status_beat[2]")
 status_word_5       ~Q("output_stage.status_beat[2]") & MUX(Q("output_stage.status_beat[1]"), MUX(Q("output_stage.status_beat[0]"), Q("ingest.status_counters[5]"), Q("ingest.status_counters[37]")), MUX(Q("output_stage.status_beat[0]"), Q("ingest.status_counters[69]"), Q("ingest.status_counters[101]")))
 status_word_10      ~Q("output_stage.status_beat[2]") & MUX(Q("output_stage.status_beat[1]"), MUX(Q("output_stage.status_beat[0]"), Q("ingest.status_counters[10]"), Q("ingest.status_counters[42]")), MUX(Q("output_stage.status_beat[0]"), Q("ingest.status_counters[74]"), Q("ingest.status_counters[106]")))

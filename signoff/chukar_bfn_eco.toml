@@ -96,7 +96,16 @@ name = "beam_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.9]
 
-# Targets of the change
+# Targets of the change. The bench fails on any beat 4 that differs from
+# the model; its counts show that status packets were compared.
+[[goal]]
+figure = "bench_max_status_packets"
+min = 1
+
+[[goal]]
+figure = "bench_max_status_beat4_wrong"
+max = 0
+
 [[goal]]
 figure = "cells_added"
 max = 0
