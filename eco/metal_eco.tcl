@@ -138,25 +138,53 @@ proc spare_free {inst} {
     return 1
 }
 
-proc take_spare {master point} {
-    set best NULL
-    set best_distance 1e9
+# The spare groups, each a set of cells named spare_GROUP_MASTER
+proc spare_group {inst} {
+    return [lindex [split [$inst getName] _] 1]
+}
+
+proc use_spare {inst} {
+    lappend ::spares_used $inst
+    $inst setDoNotTouch 0
+}
+
+# Free spares of the given masters, all from the one group nearest to the
+# point that has each of them free, so that a small cluster of logic stays
+# in one place.
+proc take_cluster {masters point} {
+    set groups {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ne $master || ![spare_free $inst]} continue
-        set gap [distance [location $inst] $point]
+        if {![spare_free $inst]} continue
+        dict lappend groups [spare_group $inst] $inst
+    }
+    set best {}
+    set best_distance 1e9
+    dict for {group insts} $groups {
+        set found {}
+        foreach master $masters {
+            foreach inst $insts {
+                if {[[$inst getMaster] getName] eq $master && $inst ni [dict values $found]} {
+                    dict set found $master $inst
+                    break
+                }
+            }
+        }
+        if {[dict size $found] != [llength $masters]} continue
+        set gap [distance [location [lindex [dict values $found] 0]] $point]
         if {$gap < $best_distance} {
-            set best $inst
+            set best $found
             set best_distance $gap
         }
     }
-    if {$best eq "NULL"} {
-        error "metal ECO: no free spare $master"
+    if {$best eq {}} {
+        error "metal ECO: no spare group has $masters free"
     }
-    puts [format "ECO: %-28s %-16s at %7.1f %7.1f, %6.1f um from the anchor" \
-        [$best getName] $master {*}[location $best] $best_distance]
-    lappend ::spares_used $best
-    $best setDoNotTouch 0
-    return $best
+    dict for {master inst} $best {
+        use_spare $inst
+        puts [format "ECO: %-28s %-16s at %7.1f %7.1f, %6.1f um from the anchor" \
+            [$inst getName] $master {*}[location $inst] $best_distance]
+    }
+    return [dict values $best]
 }
 
 # Of the nets that carry a tap's function and can take one more load under
@@ -201,8 +229,11 @@ proc connect {inst pin net} {
 }
 
 proc new_net {name} {
-    return [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block $name]
+    lappend ::eco_nets $net
+    return $net
 }
+set eco_nets {}
 
 set spares_used {}
 
@@ -224,34 +255,65 @@ proc tie_high {point} {
 # ============================================================================
 # Error summary
 # ============================================================================
-# error_seen next = malformed | dropped | (error_seen & !snapshot). The
-# malformed-packet event arrives last, so it meets only the final NAND.
-set event_net [tap malformed_event_n {0 0}]
-set anchor [centre [loads $event_net]]
-set event_net [tap malformed_event_n $anchor]
-
-set seen_flop [take_spare sg13g2_dfrbpq_1 $anchor]
-set seen_nand [take_spare sg13g2_nand2_2 $anchor]
-set seen_hold [take_spare sg13g2_a21oi_1 $anchor]
-set drop_inv  [take_spare sg13g2_inv_2 $anchor]
+# error_seen next = event | (error_seen & !snapshot), with the event of
+# either counter taken as the toggle of bit 0 of that counter, the XOR of
+# the bit's next state and output. The event nets themselves start the
+# counters' increment chains, which are the slowest paths of the ingest, and
+# the wire to a spare cell slowed them by up to 0.17 ns.
+set anchor [location [[driver [tap snapshot_n {0 0}]] getInst]]
+lassign [take_cluster {sg13g2_dfrbpq_1 sg13g2_a21oi_1 sg13g2_inv_2} $anchor] seen_flop seen_hold seen_inv
 
 set error_seen      [new_net eco_error_seen]
 set error_seen_next [new_net eco_error_seen_next]
 set error_kept_n    [new_net eco_error_kept_n]
-set dropped_event   [new_net eco_dropped_event]
+set error_event     [new_net eco_error_event]
 
 connect $seen_flop D       $error_seen_next
 connect $seen_flop RESET_B [tap reset_n $anchor]
 connect $seen_flop Q       $error_seen
-connect $seen_nand A       $event_net
-connect $seen_nand B       $error_kept_n
-connect $seen_nand Y       $error_seen_next
 connect $seen_hold A1      $error_seen
 connect $seen_hold A2      [tap snapshot_n $anchor]
-connect $seen_hold B1      $dropped_event
+connect $seen_hold B1      $error_event
 connect $seen_hold Y       $error_kept_n
-connect $drop_inv  A       [tap dropped_event_n $anchor]
-connect $drop_inv  Y       $dropped_event
+connect $seen_inv  A       $error_kept_n
+connect $seen_inv  Y       $error_seen_next
+
+# Event: XNOR of the malformed-packet bit as NAND2 and OAI21, XOR of the
+# dropped-frame bit as NOR2 and AOI21, and their OR as a multiplexer.
+set anchor [location [[driver [tap malformed_count_next {0 0}]] getInst]]
+lassign [take_cluster {sg13g2_nand2_2 sg13g2_o21ai_1 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1} $anchor] \
+    malformed_nand malformed_xnor dropped_nor dropped_xor event_mux
+set point [location $event_mux]
+
+set malformed_both [new_net eco_malformed_both_n]
+set malformed_n    [new_net eco_malformed_event_n]
+set dropped_none   [new_net eco_dropped_none]
+set dropped        [new_net eco_dropped_event]
+
+set count      [tap malformed_count $point]
+set count_next [tap malformed_count_next $point]
+connect $malformed_nand A  $count
+connect $malformed_nand B  $count_next
+connect $malformed_nand Y  $malformed_both
+connect $malformed_xnor A1 $count
+connect $malformed_xnor A2 $count_next
+connect $malformed_xnor B1 $malformed_both
+connect $malformed_xnor Y  $malformed_n
+
+set count      [tap dropped_count $point]
+set count_next [tap dropped_count_next $point]
+connect $dropped_nor A  $count
+connect $dropped_nor B  $count_next
+connect $dropped_nor Y  $dropped_none
+connect $dropped_xor A1 $count
+connect $dropped_xor A2 $count_next
+connect $dropped_xor B1 $dropped_none
+connect $dropped_xor Y  $dropped
+
+connect $event_mux S  $malformed_n
+connect $event_mux A0 [tie_high $point]
+connect $event_mux A1 $dropped
+connect $event_mux X  $error_event
 
 # ============================================================================
 # Revision code
@@ -263,7 +325,7 @@ set word_net [tap status_word_5 {0 0}]
 set word_loads [loads $word_net]
 set anchor [centre $word_loads]
 
-set word5_mux [take_spare sg13g2_mux2_1 $anchor]
+lassign [take_cluster {sg13g2_mux2_1} $anchor] word5_mux
 set status_word_5 [new_net eco_status_word_5]
 
 foreach iterm $word_loads {
@@ -284,10 +346,8 @@ set word_net [tap status_word_10 {0 0}]
 set word_loads [loads $word_net]
 set anchor [centre $word_loads]
 
-set status_flop [take_spare sg13g2_dfrbpq_1 $anchor]
-set status_mux  [take_spare sg13g2_mux2_1 $anchor]
-set word10_gate [take_spare sg13g2_a21oi_1 $anchor]
-set word10_inv  [take_spare sg13g2_inv_2 $anchor]
+lassign [take_cluster {sg13g2_dfrbpq_1 sg13g2_mux2_1} $anchor] status_flop status_mux
+lassign [take_cluster {sg13g2_a21oi_1 sg13g2_inv_2} $anchor] word10_gate word10_inv
 
 set status_error      [new_net eco_status_error]
 set status_error_next [new_net eco_status_error_next]
@@ -332,10 +392,10 @@ connect $word10_inv  Y  $status_word_10
 # ============================================================================
 # Repeaters
 # ============================================================================
-# A new net that spans more than the repeater distance is driven through a
-# free spare buffer beside its driver.
+# A new net that spans more than the repeater distance is driven through
+# the spare buffer of its driver's group, where that one is still free.
 set eco_repeater_distance 350.0
-foreach net [list $error_seen $status_error $status_error_next $status_word_10] {
+foreach net $eco_nets {
     set source [driver $net]
     set from [location [$source getInst]]
     set reach 0.0
@@ -343,7 +403,12 @@ foreach net [list $error_seen $status_error $status_error_next $status_word_10] 
         set reach [expr {max($reach, [distance $from [location [$iterm getInst]]])}]
     }
     if {$reach <= $eco_repeater_distance} continue
-    set repeater [take_spare sg13g2_buf_4 $from]
+    set repeater [$block findInst spare_[spare_group [$source getInst]]_sg13g2_buf_4]
+    if {$repeater eq "NULL" || ![spare_free $repeater]} {
+        puts [format "ECO: no free buffer beside the driver of %s, %.0f um long" [$net getName] $reach]
+        continue
+    }
+    use_spare $repeater
     set far [new_net [$net getName]_far]
     foreach iterm [loads $net] {
         $iterm disconnect

@@ -4,11 +4,13 @@
 # Each tap is found in the 1.0 netlist by its function over register outputs
 # Q(), register next states D() and ports P(). The counters are one flattened
 # vector in the netlist, malformed packets at bit 80 and dropped frames at
-# bit 64, and bit 0 of a counter toggles exactly on its event.
+# bit 64. Bit 0 of a counter toggles exactly on its event.
 
 # Error summary
-malformed_event_n   ~(D("ingest.counter[80]") ^ Q("ingest.counter[80]"))
-dropped_event_n     ~(D("ingest.counter[64]") ^ Q("ingest.counter[64]"))
+malformed_count     Q("ingest.counter[80]")
+malformed_count_next D("ingest.counter[80]")
+dropped_count       Q("ingest.counter[64]")
+dropped_count_next  D("ingest.counter[64]")
 snapshot            Q("ingest.snapshot")
 snapshot_n          ~Q("ingest.snapshot")
 reset_n             MUX(P("scan_mode"), Q("reset_sync.second_stage"), P("rst_n"))
