@@ -523,3 +523,42 @@ File                      Bytes         SHA-256
 ``chukar_bfn.v``          3,807,563
 ``chukar_bfn_supply.v``   4,749,975
 ========================  ============  ================================================================
+
+10. Revision 1.1
+================
+
+Revision 1.1 changes beat 4 of the status packet (Chukar-BFN Interface,
+section 3.4) by a metal-only ECO on the release 1.0 layout. It takes the
+place of 1.0 without any change on the chip's side of the pins. The outline,
+the pins, their order and shapes, the placement of every cell, the clock tree
+and the base layers are those of 1.0, which sign-off's frozen check compares
+with ``6_2_eco``. The LEF of 1.1 equals that of 1.0 apart from its header
+line. The supply pins, the power figures of section 7 and the scan chains of
+section 6 are unchanged. The two new flip-flops are not scanned.
+
+The views of 1.1 are made by ``make eco-views`` from ``7_metal_eco``, and
+the text views are kept in ``views/revision_1_1/``. Table 14 gives the
+largest change of any timing table value between the Liberty models of 1.0
+and 1.1 of each mode and corner, as ``scripts/liberty_difference.py`` printed
+it for the committed views of both. Every change is below 10 ps. The largest
+is the clock-to-output delay of ``beam_out_data[10]``, whose output net the
+router moved beside the new wires. The setup and hold changes at the scan
+inputs come from the mean register arrival that the port budgets refer to.
+
+Table 14. Timing model changes from 1.0 to 1.1.
+
+=====  =======  ======================  ==================  =================
+Mode   Corner   Delay, ps (pin)         Setup, ps (pin)     Hold, ps (pin)
+=====  =======  ======================  ==================  =================
+func   slow     8.0 (beam_out_data 10)  2.5 (scan_in 5)     2.5 (scan_in 5)
+func   typical  4.5 (beam_out_data 10)  1.7 (scan_in 7)     1.7 (scan_in 4)
+func   fast     2.7 (beam_out_data 10)  1.1 (scan_in 7)     1.1 (scan_in 7)
+shift  slow     8.0 (beam_out_data 10)  3.2 (scan_en)       2.5 (scan_in 5)
+shift  typical  4.5 (beam_out_data 10)  2.1 (scan_en)       1.7 (scan_in 4)
+shift  fast     2.7 (beam_out_data 10)  1.4 (scan_en)       1.1 (scan_in 7)
+=====  =======  ======================  ==================  =================
+
+The command for each mode and corner is::
+
+    python3 scripts/liberty_difference.py \
+        --pair views/chukar_bfn_func_slow.lib=views/revision_1_1/chukar_bfn_func_slow.lib

@@ -223,6 +223,18 @@ wrappers hold the SRAM enables low while ``scan_en`` is high, to avoid
 random writes during shift. A reset must follow the end of scan mode because
 the synchronizer then holds shifted data.
 
+Revision 1.1 adds two flip-flops, the error summary and its sample, made
+from spare flip-flops by a metal-only ECO (section 7.1). Spare flip-flops have
+no scan input, so neither joins a chain, and every chain keeps its 1.0 length
+and order. The scan test therefore loses the two registers as control and
+observe points. Faults in the gates that feed the error summary are seen only
+through both registers and bit 10 of the status word, three cycles deep, so a
+single-capture pattern set does not detect them. The revision code gate and
+the bit 10 select are fed from scan flip-flops and captured in
+``beam_out_data`` flip-flops, so they stay testable. By a count of cell pins
+(no ATPG tool was run) the loss is about 50 stuck-at faults, about 0.02 % of
+the estimated 250,000 of the block.
+
 ``scan_en`` changes at the falling edge of ``clk``, so its paths have half a
 shift cycle less its 2.0 ns input budget. It reaches about 3,040 loads: the
 scan flip-flops, the clock gates and the SRAM-enable gates. The flow builds
@@ -638,6 +650,46 @@ SPEF       Extracted parasitics of the routed block        slow, typical and fas
 SDC        Clocks, port budgets and case analysis,         ``func`` and ``shift``
            standing alone
 =========  ==============================================  ================================
+
+7.1 Revision 1.1
+----------------
+
+Revision 1.1 changes beat 4 of the status packet (Chukar-BFN Interface,
+section 3.4) by a metal-only ECO on the 1.0 database ``6_2_eco``. The 1.0
+RTL, scripts and settings stay as they are, so make still rebuilds 1.0. The
+change to the RTL, the model, the generated cases and the testbench is kept
+as two patches, which make applies to a copy of the sources. The patched RTL
+is synthesized with the 1.0 script, so that register names match.
+
+The ECO finds what to change by function rather than by name. Every net of
+both netlists is simulated on random register and port values drawn from the
+register names, which shows the registers whose next state differs from 1.0
+and finds the 1.0 nets that carry each signal the change taps. The ECO script
+then maps the new logic onto the nearest free spare cells (Table 14), moves
+the loads of the tapped status word bits onto the new gates, and routes the
+touched nets with incremental global routing and detailed routing. No cell
+is added, moved or resized, and fill is untouched. The routed netlist is then
+compared with the patched synthesis in the same way, register by register,
+and sign-off proves the equivalence.
+
+Table 14. Logic of revision 1.1.
+
+====================  ==============================  ==========================================
+Signal                Cells                           Function
+====================  ==============================  ==========================================
+``error_seen``        flip-flop, NAND2, AOI21,        set by a dropped-frame or malformed-packet
+                      inverter                        count, kept until the snapshot, reset
+``status_error``      flip-flop, multiplexer          takes ``error_seen`` at the snapshot
+Status word bit 5     multiplexer                     1 in beat 4 (revision code 1)
+Status word bit 10    AOI21, inverter                 ``status_error`` in beat 4
+Repeater              buffer                          ``error_seen`` to the snapshot multiplexer
+====================  ==============================  ==========================================
+
+The late malformed-packet event enters only the last gate before the
+``error_seen`` flip-flop. In release 1.0 the select of bit 10 also held the
+inverse of ``status_beat[2]``, because the bit was zero in beat 4. That pin
+of the select is moved to the plain status load. The run record of revision
+1.1 gives the cells, nets and timing.
 
 8. Integration notes
 ====================

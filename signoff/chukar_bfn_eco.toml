@@ -96,6 +96,19 @@ name = "beam_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.9]
 
+# Hand-off views of revision 1.1, committed by make eco-views-commit
+[[rebuilt]]
+committed = "views/revision_1_1/chukar_bfn.lef"
+built     = "build/eco/views/chukar_bfn.lef"
+
+[[rebuilt]]
+committed = "views/revision_1_1/chukar_bfn_*.lib"
+built     = "build/eco/views/chukar_bfn_*.lib"
+
+[[rebuilt]]
+committed = "views/revision_1_1/chukar_bfn_*.sdc"
+built     = "build/eco/views/chukar_bfn_*.sdc"
+
 # Targets of the change. The bench fails on any beat 4 that differs from
 # the model; its counts show that status packets were compared.
 [[goal]]
@@ -117,3 +130,67 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Worst slack of each mode and corner against release 1.0 (the release
+# run's figures, runs/release.rst). The bound allows one picosecond, the
+# resolution of the timing reports; the run record of revision 1.1 gives the
+# cause of every change below it.
+[[goal]]
+figure = "setup_change_func_slow_1p08V_125C_ns"
+value = "setup_slack_func_slow_1p08V_125C_ns - 0.108384"
+min = -0.001
+
+[[goal]]
+figure = "hold_change_func_slow_1p08V_125C_ns"
+value = "hold_slack_func_slow_1p08V_125C_ns - 0.137139"
+min = -0.001
+
+[[goal]]
+figure = "setup_change_func_typ_1p20V_25C_ns"
+value = "setup_slack_func_typ_1p20V_25C_ns - 1.498650"
+min = -0.001
+
+[[goal]]
+figure = "hold_change_func_typ_1p20V_25C_ns"
+value = "hold_slack_func_typ_1p20V_25C_ns - 0.077745"
+min = -0.001
+
+[[goal]]
+figure = "setup_change_func_fast_1p32V_m40C_ns"
+value = "setup_slack_func_fast_1p32V_m40C_ns - 1.833673"
+min = -0.001
+
+[[goal]]
+figure = "hold_change_func_fast_1p32V_m40C_ns"
+value = "hold_slack_func_fast_1p32V_m40C_ns - 0.019427"
+min = -0.001
+
+[[goal]]
+figure = "setup_change_shift_slow_1p08V_125C_ns"
+value = "setup_slack_shift_slow_1p08V_125C_ns - 2.757650"
+min = -0.001
+
+[[goal]]
+figure = "hold_change_shift_slow_1p08V_125C_ns"
+value = "hold_slack_shift_slow_1p08V_125C_ns - 0.137139"
+min = -0.001
+
+[[goal]]
+figure = "setup_change_shift_typ_1p20V_25C_ns"
+value = "setup_slack_shift_typ_1p20V_25C_ns - 4.729984"
+min = -0.001
+
+[[goal]]
+figure = "hold_change_shift_typ_1p20V_25C_ns"
+value = "hold_slack_shift_typ_1p20V_25C_ns - 0.077745"
+min = -0.001
+
+[[goal]]
+figure = "setup_change_shift_fast_1p32V_m40C_ns"
+value = "setup_slack_shift_fast_1p32V_m40C_ns - 5.907660"
+min = -0.001
+
+[[goal]]
+figure = "hold_change_shift_fast_1p32V_m40C_ns"
+value = "hold_slack_shift_fast_1p32V_m40C_ns - 0.019419"
+min = -0.001

@@ -11,49 +11,58 @@ per sub-band.
 
 ![Routed layout of chukar_bfn](doc/images/chukar_bfn_routed.png)
 
-The routed block, 3,191.04 x 714.42 um, from the full run of commit fb75a02:
-SRAM rows along the north and south edges (weight macros at the ends, feed
-macros beside the centre channels), the logic band between them.
+The routed block, 3,191.04 x 714.42 um: SRAM rows along the north and south
+edges (weight macros at the ends, feed macros beside the centre channels),
+the logic band between them.
 
-**Status: signed off, release 1.0.** On a clean checkout, `make signoff
-THREADS=8` rebuilt the block and passed the project's own checks and a full
-sign-off run, and `signoff run signoff/chukar_bfn.toml --release` on that
-build printed `SIGNOFF PASS chukar_bfn: 31 passed; not applicable: frozen,
-levels, faults`. Commands, verdicts, figures and view checksums are in
-`runs/release.rst`; the tag `v1.0` marks the release.
+**Status: revision 1.1, built by a metal-only ECO on release 1.0.**
+Revision 1.1 adds the revision code and the error summary to beat 4 of the
+status packet (Chukar-BFN Interface, section 3.4). Only metal and via shapes
+change: the new logic uses 14 of the spare cells that the 1.0 layout already
+holds, and no cell is added, moved or resized. `make signoff` builds release
+1.0, then the ECO, and signs off both configurations, `chukar_bfn` (1.0) and
+`chukar_bfn_eco` (1.1). The ECO is described in the specification, section
+7.1, and recorded in `runs/eco_1_1.rst`; the release records are
+`runs/release_1_1.rst` and `runs/release.rst`.
 
 ## Targets and results
 
-The figures come from the release run (`runs/release.rst`); the full run of
-commit fb75a02 gave the same figures, since the flow repeats exactly at 8
-threads. Sign-off judged the database after the second ECO round, `6_2_eco`.
+Table rows give the specification's targets with the figures of release 1.0
+(the clean-checkout release run of commit bdffb62, `runs/release.rst`) and of
+revision 1.1 (the clean-checkout release run named in `runs/release_1_1.rst`).
+Sign-off judged `6_2_eco` for 1.0 and `7_metal_eco` for 1.1.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.108 ns | met |
-| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +2.758 ns (scan_en from the falling edge) | met |
-| Hold at every corner, both modes | slack >= 0 | +0.019 ns (fast) | met |
-| Clock slew at typical | <= 150 ps | 105 ps | met |
-| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation (electrical check) | met |
-| Sustained workload | >= 0.97 groups per cycle | 1.000 | met |
-| Starting utilization | 53 % | 53.01 % of the netlist in the frozen core | met |
-| Outline (RTL freeze) | die <= 2,279,800 um2 | 3,191.04 x 714.42 um, 2,279,743 um2 | met |
-| Static IR drop | <= 3 % per rail | 0.063 % (0.76 mV) at 66.0 mW, fed at the chip straps | met |
-| Placed cells | about 31,000 | 31,394 | met |
-| DRC and LVS | no marker | 0 (main and extra rules), LVS clean | met |
-| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, argued in the specification, section 6.1 | met |
-| Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | met |
+| Target | Specification | Release 1.0 | Revision 1.1 | Status |
+|---|---|---|---|---|
+| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.108 ns | +0.108 ns | met |
+| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +2.758 ns (scan_en from the falling edge) | +2.757 ns | met |
+| Hold at every corner, both modes | slack >= 0 | +0.019 ns (fast) | +0.019 ns (fast) | met |
+| Clock slew at typical | <= 150 ps | 105 ps | 105 ps | met |
+| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
+| Sustained workload | >= 0.97 groups per cycle | 1.000 | 1.000 | met |
+| Starting utilization | 53 % | 53.01 % of the netlist in the frozen core | unchanged | met |
+| Outline (RTL freeze) | die <= 2,279,800 um2 | 3,191.04 x 714.42 um, 2,279,743 um2 | unchanged | met |
+| Static IR drop | <= 3 % per rail | 0.063 % (0.76 mV) at 66.0 mW | see `runs/release_1_1.rst` | met |
+| Placed cells | about 31,000 | 31,394 | 31,394 (no cell added) | met |
+| DRC and LVS | no marker | 0, LVS clean | see `runs/release_1_1.rst` | met |
+| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, argued in the specification, section 6.1 | pass with the patched bench | met |
+| Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | pass against the patched RTL | met |
+| Metal-only change (1.1) | cells added, moved, resized 0 | | 0, 0, 0; base layers kept | met |
+| Beat 4 in every status packet (1.1) | bench compares it | | 0 wrong in 327 packets | met |
 
 The flow's slack agrees with sign-off's on the same database; the table per
 database, mode and corner is in `runs/flow_vs_signoff.rst`. Nothing is pending.
 
 ## Hand-off views
 
-`make views` writes every view from `6_2_eco` into `build/chukar_bfn/views/`,
-and `make check-views` holds them to the layout. The text views are kept in
-`views/` and sign-off compares them with each build.
+`make views` writes every view of release 1.0 from `6_2_eco` into
+`build/chukar_bfn/views/`, and `make eco-views` those of revision 1.1 from
+`7_metal_eco` into `build/eco/views/`. `make check-views` and
+`make eco-check-views` hold them to their layouts. The text views are kept
+in `views/` (1.0) and `views/revision_1_1/` (1.1), and sign-off compares
+them with each build.
 
-| View | File | Kept in `views/` |
+| View | File | Kept in the repository |
 |---|---|---|
 | GDS, cells and SRAMs merged | `chukar_bfn.gds` | no |
 | Abstract LEF with antenna areas | `chukar_bfn.lef` | yes |
@@ -76,9 +85,10 @@ scan and power figures that the chip needs.
 | `tests/scan/`, `tests/reset/` | scan shift simulation and four-state reset simulation |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, make rules, and KLayout scripts |
+| `eco/` | revision 1.1: RTL and bench patches, tap list, metal ECO script and its make rules |
 | `scripts/` | floorplan, scan and view checks, figure and table generators |
 | `signoff/` | sign-off configuration, the specification's limits, the drop feed points |
-| `views/` | hand-off views kept for chip integration |
+| `views/` | hand-off views kept for chip integration, those of 1.1 in `views/revision_1_1/` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records |
 
@@ -92,13 +102,16 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, and the model tests, case check and bench of revision 1.1 |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
 | `make check-views` | the views against the layout; `check-views-cases` shows kept bad views failing |
 | `make timing-table` | the flow's slacks against sign-off's, after a sign-off run |
-| `make signoff` | the whole flow with views, the project's own checks (reset simulation, floorplan check, view checks, scan shift simulation) and a full `signoff run` |
+| `make eco-metal` | revision 1.1: the patched copy, its synthesis, the changed registers and taps, and the metal ECO on `6_2_eco` |
+| `make eco-check` | the routed ECO netlist against the patched synthesis; `eco-check-cases` shows three kept bad inputs failing |
+| `make eco-views` | the views of revision 1.1; `make eco-views-commit` copies the text views to `views/revision_1_1/` |
+| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`) |
 
 `THREADS` sets the thread count of every tool (default 8); runs repeat
 exactly at a fixed count. A stage runs again only when the content of its
@@ -114,3 +127,7 @@ inputs changes.
   fast corners; DRC and LVS treat the SRAMs as black boxes, and the density
   rules are not run in the block (the chip runs them after fill).
 - Gate-level netlists are build outputs and are not kept in the repository.
+- The two flip-flops of revision 1.1 are spare flip-flops without scan, so
+  they join no chain (specification, section 3.4).
+- The function check of the ECO (`scripts/netlist_function.py`) compares
+  netlists on random patterns; the proof is sign-off's equivalence check.
