@@ -547,6 +547,15 @@ the starting utilization, outline, keep-outs, pin sides, macro orientation,
 chains and routing layers. The Chukar-BFN Design Review gives the test or run
 that covers each case found in review.
 
+Revision 1.1 has its own bench, model and cases, made by the patches of
+section 7.1 from those of 1.0. The bench compares beat 4 of every status
+packet with the model, and prints the number of packets compared and of
+wrong beat-4 words, which the sign-off configuration of 1.1 bounds. The cases
+of the status, malformed and reset runs end with directed sequences for each
+case of the Chukar-BFN Interface, section 5, where the error summary meets
+another request. The reset simulation, the mutants, the gate-level runs and
+the equivalence of 1.1 use the patched copy.
+
 6.1 Mutants that no port observes
 ---------------------------------
 

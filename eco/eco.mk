@@ -25,7 +25,7 @@ $(ECO_STAMPS)/$(1).sha256: $(2) FORCE
 endef
 
 .PHONY: eco-copy eco-synth eco-changes eco-metal eco-check eco-check-cases eco-gds-1-1 eco-model-test eco-function \
-        eco-reset-check eco-scan-check eco-views eco-views-commit eco-check-views eco-signoff
+        eco-reset-check eco-scan-check eco-views eco-views-commit eco-check-views eco-signoff eco-picture
 
 # ============================================================================
 # Patched copy
@@ -187,3 +187,16 @@ eco-check-views: eco-views
 eco-signoff: eco-views eco-check
 	$(MAKE) --no-print-directory eco-check-cases eco-model-test eco-reset-check eco-check-views eco-scan-check
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)_eco
+
+# ============================================================================
+# Picture
+# ============================================================================
+# The spare cells that the ECO used and the nets that it touched, over the
+# middle of the logic band
+eco-picture: $(ECO)/pictures/eco_1_1.png
+
+$(ECO)/pictures/eco_1_1.png: $(ECO)/$(ECO_TARGET).odb eco/picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PY) eco/picture.py --def $(ECO)/$(ECO_TARGET).def --lef $(KIT_LEFS) --map $(KIT_MAP) \
+	    --lyp $(KIT_LYP) --nets $(ECO)/reports/$(ECO_TARGET)_nets.csv \
+	    --cells $(ECO)/reports/$(ECO_TARGET)_spares.rpt --box 1100 150 1850 560 --out $@

@@ -420,9 +420,12 @@ foreach net $eco_nets {
 }
 
 # Spares in use stay out of reach of any later repair, as free ones are.
+set report [open $eco_dir/reports/${target}_spares.rpt w]
 foreach inst $spares_used {
     $inst setDoNotTouch 1
+    puts $report [format "%-28s %-16s %8.1f %8.1f" [$inst getName] [[$inst getMaster] getName] {*}[location $inst]]
 }
+close $report
 
 # ============================================================================
 # Check

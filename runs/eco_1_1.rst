@@ -46,7 +46,15 @@ status_load             ``_13778_``                 status word loaded into the 
 2. Spare cells used
 ===================
 
-Table 2 gives the fourteen spare cells that the ECO took, of 96 in the
+The picture shows the middle of the logic band, 1,100 to 1,850 um by 150 to
+560 um, with the spare cells used in blue and the touched nets in red: group
+4 at the upper left, group 5 in the middle and group 6 at the upper right.
+``make eco-picture`` draws it from the ECO's DEF.
+
+.. image:: ../doc/images/chukar_bfn_eco_1_1.png
+   :alt: Spare cells and touched nets of revision 1.1
+
+Table 2 gives the fifteen spare cells that the ECO took, of 96 in the
 twelve groups. Each cluster of logic came from the nearest group that had all
 its cells free.
 
@@ -144,9 +152,16 @@ against 200) on the AOI21 input at its end; the stage stops on such a fault,
 since a diode would add a cell. Every net longer than 350 um now has a spare
 buffer beside its driver.
 
-The fanout of the first version was over the Liberty limit of 8 at
-``status_beat[2]`` (10) and at a reset buffer (9). Taps now take only nets
-with room for one more load, and bit 5 uses the inverse of the beat bit.
+The first version (commit f7d4e3c) was signed off in full. DRC (with the
+kit's extra rules) and LVS passed, and the frozen check passed, but the
+fanout was over the Liberty limit of 8 at ``status_beat[2]`` (10) and at a
+reset buffer (9). Taps now take only nets with room for one more load, and
+bit 5 uses the inverse of the beat bit. The later versions were signed off
+without the decks; the release record of 1.1 gives DRC and LVS of the final
+one.
 
-DRC and LVS were not part of these runs; the release record of 1.1 gives
-them.
+The mutant draw of the patched RTL placed two mutants in the new logic
+(``counter_event[2]`` inverted in ``error_event``, and ``status_error``
+stuck at 1). The bench caught both, so no survivor of the new logic needed a
+further test. The three survivors of 1.0 are unchanged (specification,
+section 6.1).

@@ -8,6 +8,8 @@ the count of the router's checker and the kit's deck. Area is the standard
 cell area without fill. The records named in the last column give the cause
 and the fix. From the baseline on, setup is the worse of the two modes at
 the slow corner, and n/a marks a run whose sign-off covered timing alone.
+The ECO rows of revision 1.1 route incrementally on the 1.0 guides, so
+their overflow is n/a; the first of them ran the decks, the others did not.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -21,4 +23,7 @@ run2               sign-off    +0.009      0         +0.028    0         n/a    
 run3               sign-off    +0.002      0         -0.005    0         0, 0      466,200       signoff_closure.rst
 run4, fb75a02      sign-off    +0.108      0         +0.019    0         0, 0      468,897       signoff_closure.rst
 release, bdffb62   sign-off    +0.108      0         +0.019    0         0, 0      468,897       release.rst
+eco 1.1, f7d4e3c   sign-off    +0.053      0         +0.019    n/a       0, 0      468,897       eco_1_1.rst
+eco 1.1, e169c22   sign-off    +0.029      0         +0.019    n/a       n/a       468,897       eco_1_1.rst
+eco 1.1, abc7073   sign-off    +0.108      0         +0.019    n/a       n/a       468,897       eco_1_1.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

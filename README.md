@@ -18,7 +18,7 @@ the logic band between them.
 **Status: revision 1.1, built by a metal-only ECO on release 1.0.**
 Revision 1.1 adds the revision code and the error summary to beat 4 of the
 status packet (Chukar-BFN Interface, section 3.4). Only metal and via shapes
-change: the new logic uses 14 of the spare cells that the 1.0 layout already
+change: the new logic uses 15 of the spare cells that the 1.0 layout already
 holds, and no cell is added, moved or resized. `make signoff` builds release
 1.0, then the ECO, and signs off both configurations, `chukar_bfn` (1.0) and
 `chukar_bfn_eco` (1.1). The ECO is described in the specification, section
