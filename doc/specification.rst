@@ -229,11 +229,12 @@ no scan input, so neither joins a chain, and every chain keeps its 1.0 length
 and order. The scan test therefore loses the two registers as control and
 observe points. Faults in the gates that feed the error summary are seen only
 through both registers and bit 10 of the status word, three cycles deep, so a
-single-capture pattern set does not detect them. The revision code gate and
-the bit 10 select are fed from scan flip-flops and captured in
-``beam_out_data`` flip-flops, so they stay testable. By a count of cell pins
-(no ATPG tool was run) the loss is about 50 stuck-at faults, about 0.02 % of
-the estimated 250,000 of the block.
+single-capture pattern set does not detect them. The revision code
+multiplexer is fed from scan flip-flops and a tie cell and is captured in a
+``beam_out_data`` flip-flop, so it stays testable, and so does the bit 10
+gate from its status word input. By a count of cell pins (no ATPG tool was
+run) the fifteen ECO cells carry about 100 stuck-at faults, of which about 90
+are lost, under 0.05 % of the estimated 250,000 of the block.
 
 ``scan_en`` changes at the falling edge of ``clk``, so its paths have half a
 shift cycle less its 2.0 ns input budget. It reaches about 3,040 loads: the
@@ -686,18 +687,24 @@ Table 14. Logic of revision 1.1.
 ====================  ==============================  ==========================================
 Signal                Cells                           Function
 ====================  ==============================  ==========================================
-``error_seen``        flip-flop, NAND2, AOI21,        set by a dropped-frame or malformed-packet
-                      inverter                        count, kept until the snapshot, reset
+Event                 NAND2, OAI21, NOR2, AOI21,      a count of a malformed packet or a dropped
+                      multiplexer                     frame, as the toggle of bit 0 of either
+                                                      counter
+``error_seen``        flip-flop, AOI21, inverter      set by the event, kept until the snapshot,
+                                                      cleared by reset
 ``status_error``      flip-flop, multiplexer          takes ``error_seen`` at the snapshot
 Status word bit 5     multiplexer                     1 in beat 4 (revision code 1)
 Status word bit 10    AOI21, inverter                 ``status_error`` in beat 4
-Repeater              buffer                          ``error_seen`` to the snapshot multiplexer
+Repeaters             two buffers                     the event and ``error_seen``, over 350 um
 ====================  ==============================  ==========================================
 
-The late malformed-packet event enters only the last gate before the
-``error_seen`` flip-flop. In release 1.0 the select of bit 10 also held the
-inverse of ``status_beat[2]``, because the bit was zero in beat 4. That pin
-of the select is moved to the plain status load. The run record of revision
+Bit 0 of each counter toggles exactly on its event, so the event is the XOR
+of that bit and its next state. The event nets themselves start the
+counters' increment chains, the slowest paths of the ingest, and a first
+version that tapped them took 0.17 ns from those paths. In release 1.0 the
+select of bit 10 also held the inverse of ``status_beat[2]``, because the bit
+was zero in beat 4. That pin of the select is moved to the plain status
+load. The run record of revision
 1.1 gives the cells, nets and timing.
 
 8. Integration notes

@@ -8,8 +8,10 @@ status packet (Chukar-BFN Interface, section 3.4). It was built by
 cells that placement left in twelve groups along the logic band. No cell was
 added, moved or resized, and every base layer is that of 1.0. The figures
 below come from the build of commit abc7073 in the main build folder, signed
-off with ``signoff run signoff/chukar_bfn_eco.toml`` without the decks; the
-release record of 1.1 gives the clean-checkout run with DRC and LVS.
+off with ``signoff run signoff/chukar_bfn_eco.toml`` without the decks.
+Commit ca21875 adds only a report of the spares used, and its build gave the
+same views byte for byte. The release record of 1.1 gives the
+clean-checkout run with DRC and LVS.
 
 1. Changed registers and taps
 =============================
