@@ -650,7 +650,7 @@ LEF        Outline, signal pins on Metal3 and Metal4       one
            with antenna areas, supply pins on
            TopMetal1, obstructions on Metal1 to
            TopMetal1
-Liberty    Timing model at the ports, one session for     ``func`` and ``shift``, each at
+Liberty    Timing model at the ports, one session for      ``func`` and ``shift``, each at
            each corner                                     slow (1.08 V, 125 C), typical
                                                            (1.2 V, 25 C) and fast (1.32 V,
                                                            -40 C)

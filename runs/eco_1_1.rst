@@ -159,8 +159,9 @@ kit's extra rules) and LVS passed, and the frozen check passed, but the
 fanout was over the Liberty limit of 8 at ``status_beat[2]`` (10) and at a
 reset buffer (9). Taps now take only nets with room for one more load, and
 bit 5 uses the inverse of the beat bit. The later versions were signed off
-without the decks; the release record of 1.1 gives DRC and LVS of the final
-one.
+without the decks. On the final one, from the clean checkout of the release
+record of 1.1, DRC with the kit's extra rules found no marker and LVS was
+clean.
 
 The mutant draw of the patched RTL placed two mutants in the new logic
 (``counter_event[2]`` inverted in ``error_event``, and ``status_error``

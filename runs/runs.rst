@@ -26,4 +26,5 @@ release, bdffb62   sign-off    +0.108      0         +0.019    0         0, 0   
 eco 1.1, f7d4e3c   sign-off    +0.053      0         +0.019    n/a       0, 0      468,897       eco_1_1.rst
 eco 1.1, e169c22   sign-off    +0.029      0         +0.019    n/a       n/a       468,897       eco_1_1.rst
 eco 1.1, abc7073   sign-off    +0.108      0         +0.019    n/a       n/a       468,897       eco_1_1.rst
+rel 1.1, ca21875   sign-off    +0.108      0         +0.019    n/a       0, 0      468,897       release_1_1.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

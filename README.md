@@ -15,7 +15,11 @@ The routed block, 3,191.04 x 714.42 um: SRAM rows along the north and south
 edges (weight macros at the ends, feed macros beside the centre channels),
 the logic band between them.
 
-**Status: revision 1.1, built by a metal-only ECO on release 1.0.**
+**Status: signed off, revision 1.1, built by a metal-only ECO on release
+1.0.** On a clean checkout, `make signoff THREADS=8` rebuilt release 1.0 and
+printed `SIGNOFF PASS chukar_bfn: 31 passed`, then built the ECO and printed
+`SIGNOFF PASS chukar_bfn_eco: 32 passed`, and `signoff run
+signoff/chukar_bfn_eco.toml --release` on that build printed the same verdict.
 Revision 1.1 adds the revision code and the error summary to beat 4 of the
 status packet (Chukar-BFN Interface, section 3.4). Only metal and via shapes
 change: the new logic uses 15 of the spare cells that the 1.0 layout already
@@ -42,9 +46,9 @@ Sign-off judged `6_2_eco` for 1.0 and `7_metal_eco` for 1.1.
 | Sustained workload | >= 0.97 groups per cycle | 1.000 | 1.000 | met |
 | Starting utilization | 53 % | 53.01 % of the netlist in the frozen core | unchanged | met |
 | Outline (RTL freeze) | die <= 2,279,800 um2 | 3,191.04 x 714.42 um, 2,279,743 um2 | unchanged | met |
-| Static IR drop | <= 3 % per rail | 0.063 % (0.76 mV) at 66.0 mW | see `runs/release_1_1.rst` | met |
+| Static IR drop | <= 3 % per rail | 0.063 % (0.76 mV) at 66.0 mW | 0.063 % (0.76 mV) at 66.0 mW | met |
 | Placed cells | about 31,000 | 31,394 | 31,394 (no cell added) | met |
-| DRC and LVS | no marker | 0, LVS clean | see `runs/release_1_1.rst` | met |
+| DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
 | Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, argued in the specification, section 6.1 | pass with the patched bench | met |
 | Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | pass against the patched RTL | met |
 | Metal-only change (1.1) | cells added, moved, resized 0 | | 0, 0, 0; base layers kept | met |
