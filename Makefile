@@ -157,6 +157,7 @@ ci:
 include flow/backend.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/r1_2.mk
 
 # ============================================================================
 # Flow against sign-off

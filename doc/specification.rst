@@ -333,7 +333,7 @@ same 0.7 ns on the paths into the SRAMs, which section 5.3 includes.
 
 Port budgets count from the mean clock arrival at the registers. The
 registers on port paths are kept close to that mean and away from the early
-SRAM tap.
+SRAM tap. Revision 1.2 builds the tree of section 7.2.
 
 5. Sizes and margins
 ====================
@@ -706,6 +706,94 @@ select of bit 10 also held the inverse of ``status_beat[2]``, because the bit
 was zero in beat 4. That pin of the select is moved to the plain status
 load. The run record of revision
 1.1 gives the cells, nets and timing.
+
+7.2 Revision 1.2
+----------------
+
+Revision 1.2 is a new implementation of the 1.1 function. It keeps the
+outline, ports, pins and pin order of 1.0, the SRAM sites and the spare cell
+groups, and rebuilds from the patched RTL with the 1.0 scripts and settings
+for every stage but the clock tree. The two registers that 1.1 made from
+spare flip-flops are ordinary scan flip-flops here (section 3.4).
+
+The 1.0 tree was built by the tool's tree builder with a buffer every
+100 um. Every register path had 14 or 15 buffers, the gated groups were
+padded with delay buffers, and the SRAM branch was a chain of fanout-1
+buffers. It gave a mean register arrival of 2.91 ns at the slow corner, with
+0.64 ns from the earliest to the latest register, and 12.7 mW of clock
+power. The 1.2 tree is built by its own script from the floorplan, as a
+feeder, a binary trunk and column trees, with a fanout of 8 at most on
+every net.
+
+Feeder and trunk
+   ``clk`` enters at the west end, 230 um above the band centre line. A
+   feeder of sg13g2_buf_16 at most 900 um apart runs from the pin to the
+   centre of the band, at x = 1,595 um. From there each clock group has a
+   trunk of equal arms: one arm to each quarter point, one to each eighth
+   point and one to the middle of each of the eight columns of 398 um. The
+   root node is an sg13g2_buf_16 and the others sg13g2_buf_8. Arms are at
+   most 795 um long, and need no repeater. The trunk nets get a non-default
+   rule of twice the width and twice the spacing on every layer, which halves
+   their resistance and their coupling. They route on Metal3 to Metal5 like
+   every clock net, mostly on the horizontal Metal3 and Metal5.
+
+Clock gates
+   A gate whose registers spread over more than 600 um in x (the lane, tree
+   and the two weight delay gates) sits at the band centre and drives a
+   trunk of its own, so that a stopped group stops its whole trunk. The free
+   registers pass an sg13g2_buf_2 in the same place, against the gate's
+   delay. The 16 output entry gates and the status counter gate sit at the
+   centroid of their registers, each with one sg13g2_buf_8 beside it, since
+   the sg13g2_slgcp_1 cannot drive a subtree. Each joins the free group's
+   trunk at the level that gives its registers the same number of stages.
+
+Column trees
+   Below each tap, two levels: branch buffers (sg13g2_buf_8) and leaf
+   buffers (sg13g2_buf_4) of at most eight loads. Loads are grouped by
+   halving along the longer side until a group has at most eight and spans
+   at most 200 um (leaf) or 400 um (branch) in width plus height. Every
+   register passes 11 cell stages from the pin.
+
+SRAM branch
+   The SRAM clock pins branch off at the end of the feeder, through a node at
+   the band centre, one at each half's centre, one above each of the four
+   pin columns and a leaf sg13g2_buf_8 beside each SRAM's pins. With four
+   stages where the registers have seven, all sg13g2_buf_16 but the leaves,
+   the branch leads the mean register by the 0.70 ns of section 4.4 with no
+   delay cell. The stage checks the advance and stops outside 0.64 to
+   0.76 ns.
+
+Table 15 gives the delay budget at the slow corner, with the flow's wire
+estimate on the placed database, and Table 16 the power budget at the
+typical corner.
+
+Table 15. Clock delay budget of revision 1.2, slow corner.
+
+=============================  ===========  ========  ===========
+Part                           Stages       Delay     Arrival
+=============================  ===========  ========  ===========
+Feeder, pin to band centre     4            0.63 ns   0.63 ns
+Gate or matching buffer        1            0.15 ns   0.78 ns
+Trunk, root to tap             4            0.80 ns   1.58 ns
+Branch and leaf                2            0.40 ns   1.98 ns
+SRAM branch after the feeder   4            0.60 ns   1.23 ns
+=============================  ===========  ========  ===========
+
+The budget puts the mean register arrival near 2.0 ns against the target
+of 2.3 ns, and the SRAM pins 0.7 ns earlier. The far SRAM sets the floor:
+it is 2.8 mm from the pin, and its registers come 0.70 ns after it.
+
+Table 16. Clock power budget of revision 1.2, typical corner, workload.
+
+==========================  ============  ==========================================
+Part                        Budget        Basis
+==========================  ============  ==========================================
+Leaf buffers and nets       4.0 mW        about 400 sg13g2_buf_4, 3,026 clock pins
+Branch and tap levels       2.0 mW        about 180 sg13g2_buf_8
+Trunks, feeder, SRAM        1.5 mW        about 60 buffers, 20 mm of wide wire
+Clock gates                 0.1 mW        21 sg13g2_slgcp_1
+Total                       7.6 mW        target 9.0 mW
+==========================  ============  ==========================================
 
 8. Integration notes
 ====================

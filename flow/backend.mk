@@ -20,14 +20,18 @@ route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_TCL) $(FLOW_KIT)))
+# A revision with a tree of its own names its script and settings here.
+CTS_SCRIPT   ?= flow/cts.tcl
+CTS_SETTINGS ?=
+
+$(eval $(call stamp,cts,$(CTS_SCRIPT) $(CTS_SETTINGS) $(BACKEND_TCL) $(FLOW_KIT)))
 $(eval $(call stamp,route,flow/route.tcl $(BACKEND_TCL) $(FLOW_KIT)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_TCL) $(FLOW_KIT)))
 $(eval $(call stamp,gds,$(STREAM_FILES)))
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
+	$(FLOW_ENV) $(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(BUILD)/logs/4_cts.log
 
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route.sha256
 	@mkdir -p $(BUILD)/logs
