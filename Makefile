@@ -37,7 +37,7 @@ KIT_MAP  := $(KIT_TECH)/sg13g2.map
 KIT_LYP  := $(KIT_TECH)/sg13g2.lyp
 FLOW_KIT := $(KIT_LEFS) $(KIT_LIBS)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-case check-outline-case signoff-early timing-table clean \
+.PHONY: tools tools-case all synth floorplan place check-floorplan check-floorplan-case check-outline-case signoff-early timing-table clean \
         model-test cases-check function mutants reset-check scan-check ci signoff FORCE
 
 all: place
@@ -142,7 +142,7 @@ scan-check: $(BUILD)/3_place.odb
 # The landing checks, each run even when an earlier one fails
 CI_STEPS = model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case \
            check-outline-case \
-           scan-check signoff-early eco-model-test eco-function
+           scan-check signoff-early eco-model-test eco-function r1-2-function tools tools-case
 
 ci:
 	@passed=0; failed=0; \
@@ -202,11 +202,38 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 # The whole build from a clean checkout with its views, the project's own
 # checks on the final database and the views, then the sign-off command.
 # Release 1.0 first, then revision 1.1 by its ECO on the 1.0 database.
-signoff: views
+# Release 1.0, then revision 1.1 by its ECO on the 1.0 database, then
+# revision 1.2 from the patched RTL. Every tool is checked before the first
+# stage.
+signoff: tools
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-check check-floorplan check-views check-views-cases
 	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/$(FINAL).odb --chains $(BUILD)/scan_chains.txt --threads 4
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory r1-2-signoff
+
+# ============================================================================
+# Tools
+# ============================================================================
+TOOL_COMMANDS := yosys openroad signoff iverilog vvp verilator patch sha256sum
+
+tools:
+	@missing=0; \
+	for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; missing=1; }; \
+	done; \
+	$(PYTHON) -m pytest --version > /dev/null 2>&1 || { echo "tools: pytest is not installed for $(PYTHON)"; missing=1; }; \
+	$(KLAYOUT_PY) -c 'import klayout.db' 2> /dev/null || { echo "tools: $(KLAYOUT_PY) has no klayout module"; missing=1; }; \
+	test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "tools: no IHP SG13G2 kit under PDK_ROOT"; missing=1; }; \
+	test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || { echo "tools: no ihp-sg13g2 platform under FLOW_HOME"; missing=1; }; \
+	test $$missing -eq 0 && echo "tools: all present"
+
+# A Python without pytest must stop the tool check.
+tools-case:
+	@mkdir -p build
+	! $(MAKE) --no-print-directory tools PYTHON=/bin/false > build/tools_case.log 2>&1
+	grep "^tools: pytest is not installed for /bin/false" build/tools_case.log
 
 clean:
 	rm -rf $(BUILD)
