@@ -119,3 +119,41 @@ No.   Severity   Failing case                                    Fix            
                                                                  enable (Chukar-BFN Specification, section
                                                                  3.1).
 ====  =========  ==============================================  ============================================  ==================================
+
+3. Review of revision 1.2
+=========================
+
+The plan of revision 1.2, a new implementation of the 1.1 function with a
+designed clock tree and power targets of its own, was reviewed in the same
+way. Table 3 gives its findings, each fixed in the plan.
+
+Table 3. Findings of the revision 1.2 review.
+
+====  =========  ==============================================  ============================================  ==================================
+No.   Severity   Failing case                                    Fix                                           Covered by
+====  =========  ==============================================  ============================================  ==================================
+20    serious    The push targets could be missed with no end.   A target missed after three attempts stays    sign-off goals of
+                 A target that three attempts miss left          pending with its best figure and cause.       ``chukar_bfn_r1_2``, README
+                 revision 1.2 neither signed off nor abandoned,  Revision 1.2 is then not released, and 1.1    release table
+                 and no release could follow.                    stays the current release.
+21    serious    The total power bound left no room for the      Total at most 63.0 mW with clock power at     sign-off ``power_mw`` and
+                 rest of the design. With the clock at its       most 9.0 mW: 1.1 less its clock network is    ``clock_power_mw`` goals
+                 bound, the other parts of 1.1 alone came to     53.3 mW, so both can hold together.
+                 about 53 mW.
+22    moderate   Trees were to be judged at the tree stage on    At the tree stage: arrival spread on the      ``make r1-2-clock-figures``,
+                 power and skew figures that exist only after    flow's estimate, buffers and levels, and      sign-off power of 1.2
+                 routing.                                        power on placement parasitics with the 1.0
+                                                                 workload's activity, against the same
+                                                                 figures of the 1.0 tree. Power is confirmed
+                                                                 on the routed block.
+23    moderate   Builds of 1.0, 1.1 and 1.2 side by side at the  ``make signoff`` builds and signs off the     release record of 1.2
+                 pinned thread count oversubscribe the cores     three one after another.
+                 and change nothing in the result.
+24    serious    A new tree in the shared settings changes the   Revision 1.2 has its own tree script and      ``[[rebuilt]]`` and GDS checksums
+                 stamps of every 1.0 stage and rebuilds release  settings, passed to the shared rules as make  of 1.0 and 1.1 in the release
+                 1.0 differently.                                variables. The 1.0 stamps are unchanged.      record
+25    moderate   A mean register arrival target below 2.0 ns is  Target mean at most 2.3 ns at slow, with the  SRAM advance check of the tree
+                 below the floor. The far SRAM is 2.8 mm from    SRAM branch tapped at the feeder end          stage, ``make r1-2-clock-figures``
+                 the pin and its registers come 0.70 ns after    (Chukar-BFN Specification, section 7.2).
+                 it.
+====  =========  ==============================================  ============================================  ==================================

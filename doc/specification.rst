@@ -236,6 +236,11 @@ gate from its status word input. By a count of cell pins (no ATPG tool was
 run) the fifteen ECO cells carry about 100 stuck-at faults, of which about 90
 are lost, under 0.05 % of the estimated 250,000 of the block.
 
+Revision 1.2 synthesizes the patched RTL, so ``ingest.error_seen`` and
+``ingest.status_error`` are scan flip-flops like any other and are stitched
+into the chains at placement. The faults that 1.1 lost are testable again,
+and the chains hold 3,012 scan flip-flops (section 7.2).
+
 ``scan_en`` changes at the falling edge of ``clk``, so its paths have half a
 shift cycle less its 2.0 ns input budget. It reaches about 3,040 loads: the
 scan flip-flops, the clock gates and the SRAM-enable gates. The flow builds

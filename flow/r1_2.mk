@@ -9,7 +9,8 @@ R12_MAKE   = $(MAKE) --no-print-directory BUILD=$(R12) RTL_FILES="$(R12_RTL)" \
                  CTS_SCRIPT=flow/r1_2/cts.tcl CTS_SETTINGS=flow/r1_2/clock_settings.tcl
 R12_CONFIG := signoff/$(DESIGN)_r1_2.toml
 
-.PHONY: r1-2-place r1-2-cts r1-2-route r1-2-final r1-2-views r1-2-clock-figures
+.PHONY: r1-2-place r1-2-cts r1-2-route r1-2-final r1-2-views r1-2-views-commit r1-2-clock-figures r1-2-signoff \
+        r1-2-function r1-2-picture
 
 # ============================================================================
 # Stages
@@ -87,3 +88,16 @@ r1-2-signoff: r1-2-views
 
 r1-2-function:
 	signoff run $(R12_CONFIG) --only lock,design -j $(THREADS) --out build/ci/r1_2_design
+
+# ============================================================================
+# Picture
+# ============================================================================
+# The tree over the final layout: trunks red, taps and branches blue, leaf
+# nets green, tree cells black
+r1-2-picture: $(R12)/pictures/tree.png
+
+$(R12)/pictures/tree.png: flow/r1_2/picture.py
+	test -s $(R12)/$(FINAL).def
+	@mkdir -p $(@D)
+	$(KLAYOUT_PY) flow/r1_2/picture.py --def $(R12)/$(FINAL).def --lef $(KIT_LEFS) --map $(KIT_MAP) \
+	    --lyp $(KIT_LYP) --out $@

@@ -156,7 +156,6 @@ proc tree_level {loads cell span prefix} {
 }
 
 proc location {iterm} {
-    global dbu
     lassign [$iterm getAvgXY] found x y
     return [list $x $y]
 }
@@ -395,7 +394,7 @@ proc build_trunk {group taps above root_net} {
             set first [expr {$index / 2 * $span}]
             set loads [concat {*}[lrange $level_loads $index [expr {$index + 1}]] \
                            [above_loads $above $height $first [expr {$first + $span - 1}]]]
-            set x [expr {$core_x0 + ($index / 2 + 0.5) * $span * $column_width}]
+            set x [expr {$core_x0 + ($index / 2 + 0.5) * min($span, $tree_columns) * $column_width}]
             set cell [expr {$span >= $tree_columns ? $tree_top_cell : $tree_node_cell}]
             set inputs {}
             set node_index 0
@@ -423,7 +422,6 @@ proc build_trunk {group taps above root_net} {
     }
     attach [lindex $level_loads 0 0 2] $root_net
 }
-set repeater_index 0
 
 # ============================================================================
 # Build
@@ -433,7 +431,6 @@ set port_box [$clock_port getBBox]
 set pin_x    [expr {[$port_box xMax] + round(8 * $dbu)}]
 set pin_y    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
-set sram_names {}
 foreach iterm $sram_pins {
     $iterm disconnect
 }
@@ -542,6 +539,7 @@ foreach net [lsort -unique $trunk_nets] {
 }
 puts "trunk nets with the wide rule: $trunk_count"
 
+# Nets left without pins
 foreach net [$block getNets] {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
