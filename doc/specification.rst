@@ -737,10 +737,12 @@ Feeder and trunk
    trunk of equal arms: one arm to each quarter point, one to each eighth
    point and one to the middle of each of the eight columns of 398 um. The
    root node is an sg13g2_buf_16 and the others sg13g2_buf_8. Arms are at
-   most 795 um long, and need no repeater. The trunk nets get a non-default
-   rule of twice the width and twice the spacing on every layer, which halves
-   their resistance and their coupling. They route on Metal3 to Metal5 like
-   every clock net, mostly on the horizontal Metal3 and Metal5.
+   most 795 um long, and need no repeater. The trunk nets route on Metal3
+   to Metal5 like every clock net, mostly on the horizontal Metal3 and
+   Metal5, at the default width and spacing. A rule of twice the width and
+   spacing was planned, but after the first ECO round the detailed router
+   could not reload those wires (DRT-0206), so the arms are kept short
+   instead.
 
 Clock gates
    A gate whose registers spread over more than 600 um in x (the lane, tree

@@ -7,16 +7,14 @@
 # ============================================================================
 # The band is cut into equal columns along x. A binary tree of equal arms
 # runs from the band centre to one tap point in the middle of each column.
+# Trunk nets keep the default width and spacing: after an ECO round the
+# detailed router cannot reload wires of a non-default rule (DRT-0206).
 set tree_columns            8
 set tree_feeder_cell        sg13g2_buf_16
 set tree_feeder_spacing     900
 set tree_top_cell           sg13g2_buf_16
 set tree_node_cell          sg13g2_buf_8
 set tree_node_spacing       900
-
-# Non-default rule of the trunk nets (multiples of the layer's own)
-set tree_trunk_width        *2
-set tree_trunk_spacing      *2
 
 # ============================================================================
 # Groups

@@ -235,7 +235,6 @@ puts "root gates [llength $root_gates], column gates [llength $column_gates], fr
 # Every register sits below exactly tree_levels buffers and one tap. A
 # column gate takes the place of the buffer level at the height of its own
 # subtree, so gated and free registers pass the same number of stages.
-set trunk_nets {}
 set gate_index 0
 
 proc register_loads {net} {
@@ -353,7 +352,7 @@ proc build_columns {group loads extra} {
 # column. Branches with no registers below are left out.
 proc build_trunk {group taps above root_net} {
     global tree_columns column_width core_x0 band_y tree_node_cell tree_node_spacing
-    global tree_tap_cell tree_top_cell tree_fanout tree_levels trunk_nets
+    global tree_tap_cell tree_top_cell tree_fanout tree_levels
     # Loads above the column levels, by the height of their input
     proc above_loads {above height first last} {
         set loads {}
@@ -401,14 +400,12 @@ proc build_trunk {group taps above root_net} {
             foreach cluster [expr {[llength $loads] ? [tree_clusters $loads $tree_fanout] : {}}] {
                 set name ctree_${group}_n${depth}_[expr {$index / 2}]_[incr node_index]
                 set node [tree_buffer $cell $name $x $band_y]
-                lappend trunk_nets [output_net $node]
                 foreach load $cluster {
                     set iterm  [lindex $load 2]
                     set load_x [lindex $load 0]
                     if {abs($load_x - $x) > $tree_node_spacing * $::dbu} {
                         set net [tree_wire [output_net $node] [list $x $band_y] [list $load_x $band_y] \
                             $tree_node_spacing $tree_node_cell ${name}_repeater]
-                        lappend trunk_nets $net
                         attach $iterm $net
                     } else {
                         attach $iterm [output_net $node]
@@ -441,7 +438,6 @@ set feeder_net [tree_wire [output_net $feeder_head] [list $pin_x $pin_y] [list $
     $tree_feeder_spacing $tree_feeder_cell ctree_feeder]
 set feeder_end [tree_buffer $tree_feeder_cell ctree_feeder_end $centre_x $band_y]
 attach [input_iterm $feeder_end] $feeder_net
-lappend trunk_nets [output_net $feeder_head] $feeder_net [output_net $feeder_end]
 
 # Free registers, with the column gates in their columns
 lassign [build_columns free [lmap iterm $free_sinks {concat [location $iterm] [list $iterm]}] $column_extra] taps above
@@ -503,7 +499,6 @@ set column_nodes {}
 foreach column $columns {
     lassign $column x members
     set node [tree_buffer $tree_sram_cell ctree_sram_n2_[llength $column_nodes] $x $band_y]
-    lappend trunk_nets [output_net $node]
     foreach member $members {
         attach [lindex $member 2] [output_net $node]
     }
@@ -513,12 +508,10 @@ set halves [list [lrange $column_nodes 0 [expr {[llength $column_nodes] / 2 - 1}
                  [lrange $column_nodes [expr {[llength $column_nodes] / 2}] end]]
 set sram_root [tree_buffer $tree_sram_cell ctree_sram_root $centre_x $band_y]
 attach [input_iterm $sram_root] [output_net $feeder_end]
-lappend trunk_nets [output_net $sram_root]
 set half_index 0
 foreach half $halves {
     lassign [centroid $half] x y
     set node [tree_buffer $tree_sram_cell ctree_sram_n1_[incr half_index] $x $band_y]
-    lappend trunk_nets [output_net $node]
     foreach member $half {
         attach [lindex $member 2] [output_net $node]
     }
@@ -527,18 +520,8 @@ foreach half $halves {
 puts "SRAM branch: [llength $pairs] leaves in [llength $columns] pin columns"
 
 # ============================================================================
-# Trunk rule and legal placement
+# Legal placement
 # ============================================================================
-# Every trunk net gets double width and spacing, against resistance and
-# coupling on the long arms.
-create_ndr -name clock_trunk -width $tree_trunk_width -spacing $tree_trunk_spacing
-set trunk_count 0
-foreach net [lsort -unique $trunk_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_count
-}
-puts "trunk nets with the wide rule: $trunk_count"
-
 # Nets left without pins
 foreach net [$block getNets] {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
