@@ -41,14 +41,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Helpers
 # ============================================================================
-# Placed buffer with a new clock net on its output
+# Placed buffer with a new clock net on its output. The net must not take
+# the instance's name, which a Verilog netlist cannot hold twice.
 proc tree_buffer {master_name name x y} {
     global block db
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $inst

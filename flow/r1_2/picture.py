@@ -17,6 +17,7 @@ def net_part(name):
         return "trunk"
     if not name.startswith("ctree_"):
         return None
+    name = name.removesuffix("_net")
     if "_l1_" in name:
         return "leaf"
     if "_l2_" in name or name.split("_", 2)[2].startswith("t") or name.endswith("_drive"):
