@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/r1_2/1_synth.v"
-odb   = "build/r1_2/6_2_eco.odb"
-gds   = "build/r1_2/6_2_eco.gds"
+odb   = "build/r1_2/6_3_eco.odb"
+gds   = "build/r1_2/6_3_eco.gds"
 
 # The chip's view of release 1.0 stays, so that the new abstract drops in.
 # Cells, tree and wiring are new.

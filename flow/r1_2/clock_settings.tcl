@@ -16,6 +16,12 @@ set tree_top_cell           sg13g2_buf_16
 set tree_node_cell          sg13g2_buf_8
 set tree_node_spacing       900
 
+# A trunk, tap or branch buffer whose estimated load exceeds this is given
+# the stronger cell (pF). The estimate reads trunk nets about 40 % below the
+# extraction, which adds the coupling of the routed wires.
+set tree_strong_cell        sg13g2_buf_16
+set tree_strong_load        0.12
+
 # ============================================================================
 # Groups
 # ============================================================================
@@ -44,9 +50,9 @@ set tree_branch_span        400
 # ============================================================================
 # SRAM branch
 # ============================================================================
-# The SRAM clock pins branch off at the feeder end, with fewer and stronger
-# stages than the registers, so that they lead by the advance without a
-# delay chain.
+# The SRAM clock pins branch off ahead of the last feeder stage, with fewer
+# and stronger stages than the registers, so that they lead by the advance
+# without a delay chain.
 set tree_sram_cell          sg13g2_buf_16
 set tree_sram_leaf_cell     sg13g2_buf_8
 set tree_sram_leaf_offset   12
@@ -55,3 +61,10 @@ set tree_sram_leaf_offset   12
 # that the stage accepts (ns)
 set tree_sram_advance       0.70
 set tree_sram_tolerance     0.06
+
+# ============================================================================
+# Closing round
+# ============================================================================
+# A last ECO round repairs setup to this margin on the extracted block (ns),
+# where the 1.0 rounds stop at zero. The functional setup target is 0.108 ns.
+set close_setup_margin      0.15

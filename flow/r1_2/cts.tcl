@@ -462,9 +462,10 @@ foreach gate $root_gates {
 # ============================================================================
 # SRAM branch
 # ============================================================================
-# From the feeder end: a node at each half's centre, one at each pin column
-# of an SRAM pair and a leaf beside each SRAM's pins. The branch has four
-# stages where the registers have seven, which makes the advance.
+# From ahead of the last feeder stage: a node at the band centre, one at
+# each half's centre, one at each pin column of an SRAM pair and a leaf
+# beside each SRAM's pins. The branch has four stages where the registers
+# have eight, which makes the advance.
 set sram_leaf_offset [expr {round($tree_sram_leaf_offset * $dbu)}]
 set by_macro {}
 foreach iterm $sram_pins {
@@ -508,7 +509,7 @@ foreach column $columns {
 set halves [list [lrange $column_nodes 0 [expr {[llength $column_nodes] / 2 - 1}]] \
                  [lrange $column_nodes [expr {[llength $column_nodes] / 2}] end]]
 set sram_root [tree_buffer $tree_sram_cell ctree_sram_root $centre_x $band_y]
-attach [input_iterm $sram_root] [output_net $feeder_end]
+attach [input_iterm $sram_root] $feeder_net
 set half_index 0
 foreach half $halves {
     lassign [centroid $half] x y
@@ -523,6 +524,21 @@ puts "SRAM branch: [llength $pairs] leaves in [llength $columns] pin columns"
 # ============================================================================
 # Legal placement
 # ============================================================================
+# Buffers above the leaves with a heavy estimated load take the stronger
+# cell, ahead of legalization
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set strong_count 0
+foreach inst [$block getInsts] {
+    if {![string match ctree_* [$inst getName]] || [[$inst getMaster] getName] ne $tree_node_cell} continue
+    set net [get_nets [[[$inst findITerm X] getNet] getName]]
+    if {[$net capacitance [sta::cmd_scene] max] > $tree_strong_load * 1e-12} {
+        $inst swapMaster [$db findMaster $tree_strong_cell]
+        incr strong_count
+    }
+}
+puts "tree buffers given $tree_strong_cell for their load: $strong_count"
+
 # Nets left without pins
 foreach net [$block getNets] {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
