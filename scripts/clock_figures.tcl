@@ -191,7 +191,12 @@ if {$activity ne ""} {
         switch -glob -- $name {
             ctree_feeder*       { set part feeder }
             ctree_sram*         { set part sram_branch }
+            sram_clock_delay*   { set part delay }
             sram_clock*         { set part sram_branch }
+            gate_clock_delay*   { set part delay }
+            register_clock_delay* { set part delay }
+            clock_leaf_buffer*  { set part leaf }
+            clkbuf*             { set part builder }
             ctree_*_l1_*        { set part leaf }
             ctree_*_l2_*        { set part branch }
             ctree_*_drive       { set part gate_drive }
