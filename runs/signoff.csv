@@ -47,3 +47,22 @@ chukar_bfn_eco,setup_slack_ns,0.108174
 chukar_bfn_eco,synth_cells,30432
 chukar_bfn_eco,timed_endpoints,16515
 chukar_bfn_eco,wire_length_um,1.78226e+06
+chukar_bfn_r1_2,bench_cycles,3895
+chukar_bfn_r1_2,bench_groups_per_cycle,1
+chukar_bfn_r1_2,bench_status_beat4_wrong,0
+chukar_bfn_r1_2,bench_status_packets,2
+chukar_bfn_r1_2,bench_window_end_ns,25830.3
+chukar_bfn_r1_2,bench_window_start_ns,6986.5
+chukar_bfn_r1_2,cell_area_um2,448957
+chukar_bfn_r1_2,core_area_um2,2.24883e+06
+chukar_bfn_r1_2,die_area_um2,2.27974e+06
+chukar_bfn_r1_2,excepted_endpoints,6
+chukar_bfn_r1_2,exceptions,6
+chukar_bfn_r1_2,hold_slack_ns,0.05044
+chukar_bfn_r1_2,max_delays_ns,2
+chukar_bfn_r1_2,period_ns,7.27
+chukar_bfn_r1_2,power_mw,60.9888
+chukar_bfn_r1_2,setup_slack_ns,0.127745
+chukar_bfn_r1_2,synth_cells,30432
+chukar_bfn_r1_2,timed_endpoints,16518
+chukar_bfn_r1_2,wire_length_um,1.78934e+06
