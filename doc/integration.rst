@@ -562,3 +562,97 @@ The command for each mode and corner is::
 
     python3 scripts/liberty_difference.py \
         --pair views/chukar_bfn_func_slow.lib=views/revision_1_1/chukar_bfn_func_slow.lib
+
+11. Revision 1.2
+================
+
+Revision 1.2 is a new implementation of the 1.1 function with a designed
+clock tree (Chukar-BFN Specification, section 7.2). The outline, the pins,
+their order, layers and shapes and the supply pins are those of 1.0 and
+1.1, which sign-off's frozen check compares with the 1.0 ``6_2_eco``, so the
+LEF of 1.2 drops into the place of 1.1. The cells behind the pins are all
+new, and the two flip-flops that 1.1 left unscanned are in the chains,
+which now hold 376 or 377 flip-flops each (3,012 in all).
+
+The chip must rebalance against the new insertion delay. The pin now drives
+a single sg13g2_buf_16, and every register is 11 cell stages from it. Table
+15 gives the insertion delay of 1.2 in the two conditions of Table 5, from
+the same script on the views of ``6_3_eco`` of the build of commit
+33c8922. The chip treats the clk pin as a clock sink whose insertion delay
+is the mean register arrival of Table 15, 2.086 ns at the slow corner with
+the sg13g2_buf_4 drive, 0.82 ns less than 1.1.
+
+Table 15. Clock insertion delay of revision 1.2 from the clk pin.
+
+=================================  ================  ================  ================
+Figure                             Slow              Typical           Fast
+                                   (1.08 V, 125 C)   (1.20 V, 25 C)    (1.32 V, -40 C)
+=================================  ================  ================  ================
+Driven by sg13g2_buf_4
+Registers, earliest                1.871 ns          1.216 ns          0.838 ns
+Registers, mean                    2.086 ns          1.346 ns          0.923 ns
+Registers, latest                  2.257 ns          1.449 ns          0.987 ns
+SRAM clock pins, mean              1.300 ns          0.853 ns          0.602 ns
+SRAM advance over register mean    0.787 ns          0.493 ns          0.321 ns
+Load at the clk pin                0.018 to 0.019    0.019 to 0.020    0.020 to 0.021
+                                   pF                pF                pF
+At 0.15 ns slew, no driver
+Registers, earliest                1.898 ns          1.251 ns          0.870 ns
+Registers, mean                    2.113 ns          1.381 ns          0.955 ns
+Registers, latest                  2.283 ns          1.484 ns          1.019 ns
+SRAM clock pins, mean              1.327 ns          0.888 ns          0.634 ns
+SRAM advance, each pin             0.779 to          0.488 to          0.314 to
+                                   0.793 ns          0.500 ns          0.328 ns
+=================================  ================  ================  ================
+
+The timing models of 1.2 differ from those of 1.1 by the insertion delay.
+Table 16 gives the largest change of any timing table value of each mode and
+corner, as ``scripts/liberty_difference.py`` printed it for the committed
+views of both. The clock-to-output delays fall and the setup and hold
+windows of the inputs move by about the change of the mean register
+arrival, which the port budgets refer to.
+
+Table 16. Timing model changes from 1.1 to 1.2.
+
+=====  =======  ======================  =======================  =================
+Mode   Corner   Delay, ps (pin)         Setup, ps (pin)          Hold, ps (pin)
+=====  =======  ======================  =======================  =================
+func   slow     1,099.7 (beam_out_data  832.9 (beam_out_ready)   752.1 (scan_in 7)
+                12)
+func   typical  645.7 (clk)             516.4 (beam_out_ready)   464.3 (scan_in 7)
+func   fast     430.0 (clk)             348.3 (beam_out_ready)   305.4 (scan_in 7)
+shift  slow     1,099.7 (beam_out_data  832.9 (beam_out_ready)   752.1 (scan_in 7)
+                12)
+shift  typical  645.7 (clk)             516.4 (beam_out_ready)   464.3 (scan_in 7)
+shift  fast     430.0 (clk)             371.4 (scan_en)          310.3 (scan_en)
+=====  =======  ======================  =======================  =================
+
+The delay rows named ``clk`` are the arcs of the clock pin's own model. The
+command is that of section 10, with the views of ``views/revision_1_1/``
+and ``views/revision_1_2/``.
+
+Table 17 gives the power of one instance of 1.2 by the method of section
+7.3, beside that of 1.1. The functional figure at the typical corner was
+measured by the sign-off of the build of commit 33c8922 on the sustained
+workload, of which the clock network takes 7.58 mW (12.74 mW in 1.1). The
+other figures are estimates on the same database. The functional ratios to
+typical are 0.829 at slow and 1.236 at fast.
+
+Table 17. Power of one instance, revisions 1.1 and 1.2.
+
+=========  ====================  ====================  ====================
+Mode       Slow                  Typical               Fast
+           (1.08 V, 125 C)       (1.20 V, 25 C)        (1.32 V, -40 C)
+=========  ====================  ====================  ====================
+``func``   1.1: 54.8 mW          1.1: 66.0 mW          1.1: 82.0 mW
+           1.2: 50.6 mW          1.2: 61.0 mW          1.2: 75.4 mW
+           (estimates)           (measured)            (estimates)
+``shift``  1.1: 72.2 mW          1.1: 87.6 mW          1.1: 111.1 mW
+           1.2: 78.6 mW          1.2: 95.0 mW          1.2: 119.9 mW
+           (estimates)           (estimates)           (estimates)
+=========  ====================  ====================  ====================
+
+The shift estimates of 1.2 are about 8 % above those of 1.1. Of the 1.2
+shift estimate the clock network takes 2.6 to 3.8 mW; the rest was not
+broken down, and the cause of the rise is not shown. The static drop at the measured power
+is 0.095 % (1.14 mV) with the feed points of section 7.

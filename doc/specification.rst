@@ -736,7 +736,10 @@ Feeder and trunk
    centre of the band, at x = 1,595 um. From there each clock group has a
    trunk of equal arms: one arm to each quarter point, one to each eighth
    point and one to the middle of each of the eight columns of 398 um. The
-   root node is an sg13g2_buf_16 and the others sg13g2_buf_8. Arms are at
+   root node is an sg13g2_buf_16 and the others sg13g2_buf_8, and any buffer
+   above the leaves whose estimated load exceeds 0.12 pF takes an
+   sg13g2_buf_16, because the routed trunk nets carry about 40 % more than
+   the estimate. Arms are at
    most 795 um long, and need no repeater. The trunk nets route on Metal3
    to Metal5 like every clock net, mostly on the horizontal Metal3 and
    Metal5, at the default width and spacing. A rule of twice the width and
@@ -762,13 +765,13 @@ Column trees
    register passes 11 cell stages from the pin.
 
 SRAM branch
-   The SRAM clock pins branch off at the end of the feeder, through a node at
-   the band centre, one at each half's centre, one above each of the four
-   pin columns and a leaf sg13g2_buf_8 beside each SRAM's pins. With four
-   stages where the registers have seven, all sg13g2_buf_16 but the leaves,
-   the branch leads the mean register by the 0.70 ns of section 4.4 with no
-   delay cell. The stage checks the advance and stops outside 0.64 to
-   0.76 ns.
+   The SRAM clock pins branch off ahead of the last feeder stage, through a
+   node at the band centre, one at each half's centre, one above each of the
+   four pin columns and a leaf sg13g2_buf_8 beside each SRAM's pins. With
+   four stages where the registers have eight, all sg13g2_buf_16 but the
+   leaves, the branch leads the mean register by the 0.70 ns of section 4.4
+   with no delay cell. The stage checks the advance on the flow's estimate
+   and stops outside 0.64 to 0.76 ns.
 
 Table 15 gives the delay budget at the slow corner, with the flow's wire
 estimate on the placed database, and Table 16 the power budget at the
@@ -788,7 +791,15 @@ SRAM branch after the feeder   4            0.60 ns   1.23 ns
 
 The budget puts the mean register arrival near 2.0 ns against the target
 of 2.3 ns, and the SRAM pins 0.7 ns earlier. The far SRAM sets the floor:
-it is 2.8 mm from the pin, and its registers come 0.70 ns after it.
+it is 2.8 mm from the pin, and its registers come 0.70 ns after it. On the
+extracted block of the build of commit 33c8922 the mean register arrival is
+2.086 ns, the registers span 0.385 ns and the SRAM advance is 0.787 ns
+(integration notes, section 11).
+
+After the two ECO rounds of release 1.0, which repair to zero slack, a
+closing round of the same kind repairs setup to a margin of 0.15 ns on the
+extraction of ``6_2_eco``. Its result, ``6_3_eco``, is the database that
+sign-off reads.
 
 Table 16. Clock power budget of revision 1.2, typical corner, workload.
 
@@ -801,6 +812,10 @@ Trunks, feeder, SRAM        1.5 mW        about 60 buffers, 20 mm of wide wire
 Clock gates                 0.1 mW        21 sg13g2_slgcp_1
 Total                       7.6 mW        target 9.0 mW
 ==========================  ============  ==========================================
+
+Sign-off measured 7.58 mW on the build of commit 33c8922: 4.98 mW in the
+leaf and branch levels, 2.53 mW in taps, trunks, feeder and SRAM branch and
+0.07 mW in the gates and their drive buffers.
 
 8. Integration notes
 ====================

@@ -9,7 +9,10 @@ cell area without fill. The records named in the last column give the cause
 and the fix. From the baseline on, setup is the worse of the two modes at
 the slow corner, and n/a marks a run whose sign-off covered timing alone.
 The ECO rows of revision 1.1 route incrementally on the 1.0 guides, so
-their overflow is n/a; the first of them ran the decks, the others did not.
+their overflow is n/a; the first of them ran the decks, the others did not. The rows of revision
+1.2 are its own builds; the first stopped in the second ECO round's
+detailed routing, and the next two were signed off on timing and power
+alone.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -27,4 +30,9 @@ eco 1.1, f7d4e3c   sign-off    +0.053      0         +0.019    n/a       0, 0   
 eco 1.1, e169c22   sign-off    +0.029      0         +0.019    n/a       n/a       468,897       eco_1_1.rst
 eco 1.1, abc7073   sign-off    +0.108      0         +0.019    n/a       n/a       468,897       eco_1_1.rst
 rel 1.1, ca21875   sign-off    +0.108      0         +0.019    n/a       0, 0      468,897       release_1_1.rst
+r1.2, 500aefe      6_2_eco     n/a         n/a       n/a       0         n/a       n/a           r1_2.rst
+r1.2, f5dc93b      sign-off    +0.038      0         +0.031    0         n/a       n/a           r1_2.rst
+r1.2, 151399a      sign-off    +0.013      0         +0.051    0         n/a       n/a           r1_2.rst
+r1.2, 33c8922      sign-off    +0.128      0         +0.050    0         0, 0      448,957       r1_2.rst
+rel 1.2, 75949f3   sign-off    +0.128      0         +0.050    0         0, 0      448,957       release_1_2.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -15,56 +15,79 @@ The routed block, 3,191.04 x 714.42 um: SRAM rows along the north and south
 edges (weight macros at the ends, feed macros beside the centre channels),
 the logic band between them.
 
-**Status: signed off, revision 1.1, built by a metal-only ECO on release
-1.0.** On a clean checkout, `make signoff THREADS=8` rebuilt release 1.0 and
-printed `SIGNOFF PASS chukar_bfn: 31 passed`, then built the ECO and printed
-`SIGNOFF PASS chukar_bfn_eco: 32 passed`, and `signoff run
-signoff/chukar_bfn_eco.toml --release` on that build printed the same verdict.
-Revision 1.1 adds the revision code and the error summary to beat 4 of the
-status packet (Chukar-BFN Interface, section 3.4). Only metal and via shapes
-change: the new logic uses 15 of the spare cells that the 1.0 layout already
-holds, and no cell is added, moved or resized. `make signoff` builds release
-1.0, then the ECO, and signs off both configurations, `chukar_bfn` (1.0) and
-`chukar_bfn_eco` (1.1). The ECO is described in the specification, section
-7.1, and recorded in `runs/eco_1_1.rst`; the release records are
-`runs/release_1_1.rst` and `runs/release.rst`.
+**Status: signed off, revision 1.2, a new implementation of the 1.1
+function with a designed clock tree.** In a clone with an empty build
+folder, `make signoff THREADS=8` rebuilt release 1.0 and revision 1.1 and
+printed `SIGNOFF PASS chukar_bfn: 31 passed` and `SIGNOFF PASS
+chukar_bfn_eco: 32 passed`; revision 1.2 was then built in the same clone at
+the final scripts, and both `make r1-2-signoff` and `signoff run
+signoff/chukar_bfn_r1_2.toml --release` printed `SIGNOFF PASS
+chukar_bfn_r1_2: 32 passed` (`runs/release_1_2.rst` gives the commits and
+commands). Revision 1.2 keeps the outline, ports, pins and
+pin order of 1.0, so its LEF drops into the place of 1.1. Its tree is built
+by its own script from the floorplan (specification, section 7.2): a feeder
+from the west pin to the band centre, equal-arm trunks for the free
+registers and for each clock gate whose registers span the band, and column
+trees of fanout 8 at most, with the SRAM clock pins leading the registers by
+tap position. Clock power fell from 12.7 to 7.6 mW, total power from 66.0 to
+61.0 mW, and the mean register clock arrival at slow from 2.91 to 2.09 ns,
+so the chip must rebalance (integration notes, section 11). The two
+registers that 1.1 built from spare flip-flops are scan flip-flops again.
+`make signoff` builds and signs off all three configurations in turn:
+`chukar_bfn` (1.0), `chukar_bfn_eco` (1.1) and `chukar_bfn_r1_2` (1.2). The
+run record of 1.2 is `runs/r1_2.rst`; the release records are
+`runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release.rst`.
 
 ## Targets and results
 
 Table rows give the specification's targets with the figures of release 1.0
-(the clean-checkout release run of commit bdffb62, `runs/release.rst`) and of
-revision 1.1 (the clean-checkout release run named in `runs/release_1_1.rst`).
-Sign-off judged `6_2_eco` for 1.0 and `7_metal_eco` for 1.1.
+(the clean-checkout release run of commit bdffb62, `runs/release.rst`), of
+revision 1.1 (`runs/release_1_1.rst`) and of revision 1.2 (the sign-off of
+the build of commit 33c8922, which the clean build matched byte for byte,
+`runs/release_1_2.rst`). Sign-off judged `6_2_eco` for 1.0, `7_metal_eco`
+for 1.1 and `6_3_eco` for 1.2.
 
-| Target | Specification | Release 1.0 | Revision 1.1 | Status |
-|---|---|---|---|---|
-| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.108 ns | +0.108 ns | met |
-| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +2.758 ns (scan_en from the falling edge) | +2.757 ns | met |
-| Hold at every corner, both modes | slack >= 0 | +0.019 ns (fast) | +0.019 ns (fast) | met |
-| Clock slew at typical | <= 150 ps | 105 ps | 105 ps | met |
-| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
-| Sustained workload | >= 0.97 groups per cycle | 1.000 | 1.000 | met |
-| Starting utilization | 53 % | 53.01 % of the netlist in the frozen core | unchanged | met |
-| Outline (RTL freeze) | die <= 2,279,800 um2 | 3,191.04 x 714.42 um, 2,279,743 um2 | unchanged | met |
-| Static IR drop | <= 3 % per rail | 0.063 % (0.76 mV) at 66.0 mW | 0.063 % (0.76 mV) at 66.0 mW | met |
-| Placed cells | about 31,000 | 31,394 | 31,394 (no cell added) | met |
-| DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
-| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, argued in the specification, section 6.1 | pass with the patched bench | met |
-| Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | pass against the patched RTL | met |
-| Metal-only change (1.1) | cells added, moved, resized 0 | | 0, 0, 0; base layers kept | met |
-| Beat 4 in every status packet (1.1) | bench compares it | | 0 wrong in 327 packets | met |
+| Target | Specification | Release 1.0 | Revision 1.1 | Revision 1.2 | Status |
+|---|---|---|---|---|---|
+| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= 0 | +0.108 ns | +0.108 ns | +0.128 ns | met |
+| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +2.758 ns (scan_en from the falling edge) | +2.757 ns | +2.832 ns | met |
+| Hold at every corner, both modes | slack >= 0 | +0.019 ns (fast) | +0.019 ns (fast) | +0.050 ns (fast) | met |
+| Clock slew at typical | <= 150 ps | 105 ps | 105 ps | 80 ps | met |
+| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | no violation | met |
+| Sustained workload | >= 0.97 groups per cycle | 1.000 | 1.000 | 1.000 | met |
+| Starting utilization | 53 % | 53.01 % of the netlist in the frozen core | unchanged | 53.02 % | met |
+| Outline (RTL freeze) | die <= 2,279,800 um2 | 3,191.04 x 714.42 um, 2,279,743 um2 | unchanged | unchanged | met |
+| Static IR drop | <= 3 % per rail | 0.063 % (0.76 mV) at 66.0 mW | 0.063 % at 66.0 mW | 0.095 % (1.14 mV) at 61.0 mW | met |
+| Placed cells | about 31,000 | 31,394 | 31,394 (no cell added) | 30,601 | met |
+| DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | 0 (main and extra rules), LVS clean | met |
+| Bench, coverage, mutants, gate simulation | all pass | pass; 3 mutants survive, argued in the specification, section 6.1 | pass with the patched bench | pass with the patched bench | met |
+| Equivalence and RTL match | proved | pass; 289 of 11,492 points by random cycles | pass against the patched RTL | pass; 291 of 11,498 points by random cycles | met |
+| Metal-only change (1.1) | cells added, moved, resized 0 | | 0, 0, 0; base layers kept | | met |
+| Beat 4 in every status packet (1.1) | bench compares it | | 0 wrong in 327 packets | 0 wrong | met |
+| Clock network power at the workload (1.2) | <= 9.0 mW | 12.7 mW | 12.7 mW | 7.58 mW | met |
+| Total power at the workload (1.2) | <= 63.0 mW | 66.0 mW | 66.05 mW | 60.99 mW | met |
+| Mean register clock arrival at slow, sg13g2_buf_4 drive (1.2) | <= 2.3 ns | 2.910 ns | 2.909 ns | 2.086 ns | met |
+| Latest minus earliest register arrival (1.2) | <= 0.40 ns | 0.636 ns | 0.636 ns | 0.385 ns | met |
+| Functional setup at slow against 1.1 (1.2) | >= +0.108 ns | | +0.108 ns | +0.128 ns | met |
+| Spare flip-flops scanned (1.2) | both registers in chains | | not scanned | both scanned, 3,012 in 8 chains | met |
 
-The flow's slack agrees with sign-off's on the same database; the table per
-database, mode and corner is in `runs/flow_vs_signoff.rst`. Nothing is pending.
+The arrival figures of 1.2 come from `scripts/integration_figures.tcl` on
+the views of `6_3_eco`, and `make r1-2-clock-figures` writes them with the
+tree's power by part, cells by level and wire by layer into
+`runs/r1_2_clock_figures.txt`. The flow's slack agrees with sign-off's on
+the same database; the table per database, mode and corner for 1.0 is in
+`runs/flow_vs_signoff.rst`. Nothing is pending.
 
 ## Hand-off views
 
 `make views` writes every view of release 1.0 from `6_2_eco` into
-`build/chukar_bfn/views/`, and `make eco-views` those of revision 1.1 from
-`7_metal_eco` into `build/eco/views/`. `make check-views` and
-`make eco-check-views` hold them to their layouts. The text views are kept
-in `views/` (1.0) and `views/revision_1_1/` (1.1), and sign-off compares
-them with each build.
+`build/chukar_bfn/views/`, `make eco-views` those of revision 1.1 from
+`7_metal_eco` into `build/eco/views/`, and `make r1-2-views` those of
+revision 1.2 from `6_3_eco` into `build/r1_2/views/`. `make check-views`,
+`make eco-check-views` and the check of `make r1-2-signoff` hold them to
+their layouts. The text views are kept in `views/` (1.0),
+`views/revision_1_1/` (1.1) and `views/revision_1_2/` (1.2), and sign-off
+compares them with each build.
 
 | View | File | Kept in the repository |
 |---|---|---|
@@ -90,6 +113,7 @@ scan and power figures that the chip needs.
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, make rules, and KLayout scripts |
 | `eco/` | revision 1.1: RTL and bench patches, tap list, metal ECO script and its make rules |
+| `flow/r1_2/` | revision 1.2: clock tree script and settings, closing ECO round, tree picture |
 | `scripts/` | floorplan, scan and view checks, figure and table generators |
 | `signoff/` | sign-off configuration, the specification's limits, the drop feed points |
 | `views/` | hand-off views kept for chip integration, those of 1.1 in `views/revision_1_1/` |
@@ -106,7 +130,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, and the model tests, case check and bench of revision 1.1 |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design check of revision 1.2, and the tool check with its bad case |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
@@ -115,7 +139,10 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make eco-metal` | revision 1.1: the patched copy, its synthesis, the changed registers and taps, and the metal ECO on `6_2_eco` |
 | `make eco-check` | the routed ECO netlist against the patched synthesis; `eco-check-cases` shows three kept bad inputs failing |
 | `make eco-views` | the views of revision 1.1; `make eco-views-commit` copies the text views to `views/revision_1_1/` |
-| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`) |
+| `make r1-2-views` | revision 1.2: synthesis of the patched copy, the 1.0 stages with the 1.2 tree, three ECO rounds and the views, under `build/r1_2/` |
+| `make r1-2-clock-figures` | the tree figures of 1.0 and 1.2 at the tree stage and of the routed 1.1 and 1.2, into `runs/r1_2_clock_figures.txt` |
+| `make tools` | checks that every tool the build needs is installed; `make signoff` runs it first |
+| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`), then revision 1.2 (its build, views, checks and a full `signoff run` of `chukar_bfn_r1_2`) |
 
 `THREADS` sets the thread count of every tool (default 8); runs repeat
 exactly at a fixed count. A stage runs again only when the content of its
@@ -132,6 +159,11 @@ inputs changes.
   rules are not run in the block (the chip runs them after fill).
 - Gate-level netlists are build outputs and are not kept in the repository.
 - The two flip-flops of revision 1.1 are spare flip-flops without scan, so
-  they join no chain (specification, section 3.4).
+  they join no chain (specification, section 3.4). Revision 1.2 scans them.
+- The trunk of the 1.2 tree has no non-default rule: after an ECO round the
+  detailed router could not reload such wires (DRT-0206, `runs/r1_2.rst`).
+- The 1.2 tree is judged at its stage on the flow's wire estimate, which
+  read the arrival spread about 0.11 ns below the extracted figure; the
+  spread target holds with 15 ps to spare on the extracted block.
 - The function check of the ECO (`scripts/netlist_function.py`) compares
   netlists on random patterns; the proof is sign-off's equivalence check.
