@@ -14,6 +14,14 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 FLOW_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
+# A speed grade runs the shared stage scripts under a wrapper of its own,
+# which reads its settings and constraints, and names the files that it adds
+# to every stage's inputs. A stage may have steps of the grade's own after it.
+STAGE_WRAPPER ?=
+STAGE_INPUTS  ?=
+PLACE_AFTER   ?=
+stage     = $(if $(STAGE_WRAPPER),STAGE_SCRIPT=$(1) STAGE_AFTER=$(2) $(OPENROAD) $(STAGE_WRAPPER),$(OPENROAD) $(1))
+
 # The database that sign-off reads and the views describe
 FINAL    := 6_2_eco
 OPENROAD  = openroad -exit -no_init -no_splash -threads $(THREADS)
@@ -66,24 +74,24 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 
-$(eval $(call stamp,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(FLOW_KIT)))
+$(eval $(call stamp,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS) $(STAGE_INPUTS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/scan_enable.tcl flow/wire_rc.tcl flow/settings.tcl \
-                          constraints/func.sdc constraints/shift.sdc $(FLOW_KIT)))
+                          constraints/func.sdc constraints/shift.sdc $(FLOW_KIT) $(STAGE_INPUTS) $(PLACE_AFTER)))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl \
+	$(FLOW_ENV) RTL_FILES="$(RTL_FILES)" $(if $(STAGE_WRAPPER),STAGE_SCRIPT=flow/synth.tcl yosys -c $(STAGE_WRAPPER),yosys -c flow/synth.tcl) \
 	    > $(BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.rpt | head -4
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+	$(FLOW_ENV) $(call stage,flow/floorplan.tcl) 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+	$(FLOW_ENV) $(call stage,flow/place.tcl,$(PLACE_AFTER)) 2>&1 | tee $(BUILD)/logs/3_place.log
 
 # ============================================================================
 # Checks
@@ -142,7 +150,7 @@ scan-check: $(BUILD)/3_place.odb
 # The landing checks, each run even when an earlier one fails
 CI_STEPS = model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case \
            check-outline-case \
-           scan-check signoff-early eco-model-test eco-function r1-2-function tools tools-case
+           scan-check signoff-early eco-model-test eco-function r1-2-function r1-3-function tools tools-case
 
 ci:
 	@passed=0; failed=0; \
@@ -158,6 +166,7 @@ include flow/backend.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/r1_2.mk
+include flow/r1_3.mk
 
 # ============================================================================
 # Flow against sign-off

@@ -24,22 +24,22 @@ gds: $(BUILD)/6_final.gds
 CTS_SCRIPT   ?= flow/cts.tcl
 CTS_SETTINGS ?=
 
-$(eval $(call stamp,cts,$(CTS_SCRIPT) $(CTS_SETTINGS) $(BACKEND_TCL) $(FLOW_KIT)))
-$(eval $(call stamp,route,flow/route.tcl $(BACKEND_TCL) $(FLOW_KIT)))
-$(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_TCL) $(FLOW_KIT)))
+$(eval $(call stamp,cts,$(CTS_SCRIPT) $(CTS_SETTINGS) $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,route,flow/route.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,gds,$(STREAM_FILES)))
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) $(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(BUILD)/logs/4_cts.log
+	$(FLOW_ENV) $(call stage,$(CTS_SCRIPT)) 2>&1 | tee $(BUILD)/logs/4_cts.log
 
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+	$(FLOW_ENV) $(call stage,flow/route.tcl) 2>&1 | tee $(BUILD)/logs/5_route.log
 
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(STAMPS)/finish.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log
+	$(FLOW_ENV) $(call stage,flow/finish.tcl) 2>&1 | tee $(BUILD)/logs/6_finish.log
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sha256
 	$(KLAYOUT_PY) flow/stream_gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
@@ -73,15 +73,15 @@ eco: $(BUILD)/$(FINAL).odb
 eco-gds: $(BUILD)/$(FINAL).gds
 
 $(eval $(call stamp,extract,flow/extract.tcl flow/settings.tcl flow/backend_settings.tcl \
-                            $(KIT_LEFS) $(RCX_RULES)))
-$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_TCL) $(FLOW_KIT)))
+                            $(KIT_LEFS) $(RCX_RULES) $(STAGE_INPUTS)))
+$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,eco-gds,$(STREAM_FILES)))
 
 define extract_rule
 $(BUILD)/extract/$(1)/$(DESIGN)_$(2).spef: $(BUILD)/$(1).odb $(STAMPS)/extract.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) CORNER=$(2) EXTRACT_SOURCE=$(1) EXTRACT_DIR=$(BUILD)/extract/$(1) \
-	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract_$(1)_$(2).log 2>&1 \
+	    $(call stage,flow/extract.tcl) > $(BUILD)/logs/extract_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/extract_$(1)_$(2).log; exit 1; }
 endef
 
@@ -89,7 +89,7 @@ define eco_rule
 $(BUILD)/$(2).odb: $(BUILD)/extract/$(1)/$(DESIGN)_slow.spef $(BUILD)/extract/$(1)/$(DESIGN)_fast.spef \
                    $(STAMPS)/eco.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(2).log
+	$(FLOW_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) $(call stage,flow/eco.tcl) 2>&1 | tee $(BUILD)/logs/$(2).log
 endef
 
 $(foreach database,6_final 6_1_eco,$(foreach corner,slow fast,$(eval $(call extract_rule,$(database),$(corner)))))

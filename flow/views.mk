@@ -9,6 +9,7 @@ VIEWS_DIR      := $(BUILD)/views
 VIEWS_CORNERS  := slow typ fast
 VIEWS_MODES    := func shift
 VIEWS_PYTHON   ?= $(PYTHON_EXE)
+VIEWS_SDC_AFTER ?=
 
 VIEWS_SETTINGS := flow/settings.tcl flow/backend_settings.tcl
 VIEWS_RCX      := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -18,11 +19,11 @@ VIEWS_KIT      := $(KIT_LEFS) $(KIT_LIBS) $(VIEWS_TYP_LIBS)
 
 .PHONY: views views-commit check-views check-views-cases
 
-$(eval $(call stamp,views-gds,flow/views.tcl))
-$(eval $(call stamp,views-abstract,flow/views.tcl $(VIEWS_SETTINGS) $(KIT_LEFS)))
+$(eval $(call stamp,views-gds,flow/views.tcl $(STAGE_INPUTS)))
+$(eval $(call stamp,views-abstract,flow/views.tcl $(VIEWS_SETTINGS) $(KIT_LEFS) $(STAGE_INPUTS)))
 $(eval $(call stamp,views-sdc,flow/views.tcl $(VIEWS_SETTINGS) $(VIEWS_KIT) \
-                              $(VIEWS_MODES:%=constraints/%.sdc) /opt/signoff/sdc.tcl))
-$(eval $(call stamp,views-model,flow/views.tcl $(VIEWS_SETTINGS) $(VIEWS_KIT)))
+                              $(VIEWS_MODES:%=constraints/%.sdc) /opt/signoff/sdc.tcl $(STAGE_INPUTS)))
+$(eval $(call stamp,views-model,flow/views.tcl $(VIEWS_SETTINGS) $(VIEWS_KIT) $(STAGE_INPUTS)))
 
 # ============================================================================
 # Views
@@ -43,26 +44,26 @@ views: $(VIEWS_FILES)
 $(VIEWS_GDS): $(BUILD)/$(VIEWS_SOURCE).gds $(STAMPS)/views-gds.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) VIEWS_STEP=gds VIEWS_SOURCE=$(VIEWS_SOURCE) \
-	    $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_gds.log 2>&1 \
+	    $(call stage,flow/views.tcl) > $(BUILD)/logs/7_views_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/7_views_gds.log; exit 1; }
 
 # The abstract session also writes both netlists.
 $(VIEWS_LEF): $(BUILD)/$(VIEWS_SOURCE).odb $(STAMPS)/views-abstract.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) VIEWS_STEP=abstract VIEWS_SOURCE=$(VIEWS_SOURCE) \
-	    $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_abstract.log 2>&1 \
+	    $(call stage,flow/views.tcl) > $(BUILD)/logs/7_views_abstract.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/7_views_abstract.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD)/$(VIEWS_SOURCE).odb $(STAMPS)/extract.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) CORNER=$* EXTRACT_SOURCE=$(VIEWS_SOURCE) EXTRACT_DIR=$(VIEWS_DIR) \
-	    $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/7_views_extract_$*.log 2>&1 \
+	    $(call stage,flow/extract.tcl) > $(BUILD)/logs/7_views_extract_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/7_views_extract_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_SPEF) $(STAMPS)/views-sdc.sha256
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) VIEWS_STEP=constraints MODE=$* VIEWS_SOURCE=$(VIEWS_SOURCE) \
-	    $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_sdc_$*.log 2>&1 \
+	    $(call stage,flow/views.tcl,$(VIEWS_SDC_AFTER)) > $(BUILD)/logs/7_views_sdc_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/7_views_sdc_$*.log; exit 1; }
 
 # One session for each mode and corner
@@ -71,7 +72,7 @@ $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_DIR)/$(DESIGN)_$(1).sdc $(VIEWS_DI
                                       $(STAMPS)/views-model.sha256
 	@mkdir -p $(BUILD)/logs
 	$$(FLOW_ENV) VIEWS_STEP=model MODE=$(1) CORNER=$(2) VIEWS_SOURCE=$(VIEWS_SOURCE) \
-	    $$(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_$(1)_$(2).log 2>&1 \
+	    $$(call stage,flow/views.tcl) > $(BUILD)/logs/7_views_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/7_views_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
