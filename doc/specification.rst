@@ -817,6 +817,210 @@ Sign-off measured 7.58 mW on the build of commit 33c8922: 4.98 mW in the
 leaf and branch levels, 2.53 mW in taps, trunks, feeder and SRAM branch and
 0.07 mW in the gates and their drive buffers.
 
+7.3 Revision 1.3
+----------------
+
+Revision 1.3 is a 150 MHz grade (6.666 ns) of the 1.1 function. It takes
+the place of 1.2 on a chip that clocks its neighbours faster, and keeps the
+outline, ports, pins and pin order, the SRAM sites, the eight scan chains
+with their 50 MHz shift, and the spare cell groups of 1.2. The RTL function
+and the cycle behaviour at every port are those of 1.1. No pipeline stage is
+added, and the accumulator loop stays one cycle. The limits of the block hold
+with the functional period at 6.666 ns. The uncertainty (0.22 ns setup,
+0.05 ns hold), the port budgets outside the block in ns (2.9 ns on the feed
+and beam data, 3.6 ns on both ready signals), the cells, the static drop,
+the layers and the workload are unchanged.
+
+Table 17 gives the targets of 1.3 beside the figures of 1.2 at 137.5 MHz
+from the sign-off of the build of commit 33c8922.
+
+Table 17. Targets of revision 1.3.
+
+============================================  ===============  ================================
+Figure                                        Revision 1.3     Revision 1.2, 137.5 MHz
+============================================  ===============  ================================
+Setup and hold slack with 5 % OCV             at least 0 ns    setup +0.128 ns, hold +0.050 ns
+Total power at the workload, typical          at most 69.8 mW  60.99 mW
+Clock network power at the workload, typical  at most 9.0 mW   7.58 mW
+Sustained groups per cycle                    at least 0.97    1.000
+Static drop per rail                          at most 3 %      0.095 %
+Placed cells                                  at most 62,000   30,601
+Slew, capacitance and fanout violations       none             none
+============================================  ===============  ================================
+
+Slack is checked in both modes at the slow, typical and fast corners, and
+the 1.2 slacks are the worst of them. Scaled to 150 MHz, the power of 1.2 is
+60.99 x 150 / 137.5 = 66.5 mW in total and 8.3 mW in the clock network. The
+power target is 5 % above the scaled total (66.5 x 1.05 = 69.8 mW), so the
+energy per group may rise by 5 % at most. The insertion delay at each
+corner, the spread and the SRAM advance are reported for the chip but are
+not targets, because skew may be scheduled on purpose.
+
+At the slow corner a stage has the period of 6.666 ns less 0.22 ns of setup
+uncertainty and about 0.32 ns of derate (5 % on a path of about 6.4 ns).
+With 0.45 ns from clock to Q and 0.35 ns of setup this leaves
+6.666 - 0.22 - 0.32 - 0.45 - 0.35 = 5.33 ns of logic and wire between two
+flip-flops, 0.57 ns less than at 7.27 ns. Synthesis therefore maps to a
+delay target of 5,300 ps, where 1.0 and 1.2 use 5,900 ps. A path that met
+7.27 ns keeps its delays at 6.666 ns, so its slack falls by the 0.604 ns of
+the period. Table 18 gives the paths of section 5.3 at the new period, with the
+margin taken from the 1.2 sign-off where one was measured.
+
+Table 18. Timing budgets of revision 1.3 at the slow corner.
+
+===================================  ========================================  ===============  ==========
+Path                                 Available                                 Needed           Margin
+===================================  ========================================  ===============  ==========
+Accumulator loop, stage 8            5.33 ns                                   as in 1.2,       +0.305 ns
+                                                                               slack +0.909 ns
+                                                                               at 7.27 ns
+Feed address, stage 2                5.33 + 0.35 - 0.70 = 4.98 ns              as in 1.2,       -0.269 ns
+                                                                               slack +0.335 ns
+                                                                               at 7.27 ns
+SRAM read to capture, stages 1, 3    6.666 + 0.70 - 0.22 - 0.35 = 6.80 ns      5.34 x 1.05 =    1.2 ns
+                                                                               5.61 ns
+SRAM input hold                      0.45 ns clock to Q                        1.03 + 0.05 -    0.07 ns
+                                                                               0.70 = 0.38 ns
+===================================  ========================================  ===============  ==========
+
+The 1.2 slacks already count the SRAM advance of 0.787 ns measured on the
+extracted block, against the 0.70 ns planned. At that advance the read has
+6.666 + 0.787 - 0.22 - 0.35 = 6.88 ns and a margin of 1.27 ns. The SRAM input
+hold does not depend on the period. The feed address path fails by about
+0.27 ns before any change, and so does the SRAM enable of the same stage by
+about 0.04 ns (Table 20).
+
+The budgets outside the block stay in ns, so the time inside the block loses
+the whole 0.604 ns. Counted from the mean clock arrival and less the setup
+uncertainty, it is given in Table 19.
+
+Table 19. Port budgets of revision 1.3.
+
+==============================  ===  =======  =========================  ================================
+Ports                           Dir  Outside  Inside                     Path inside
+==============================  ===  =======  =========================  ================================
+Feed inputs (``feed_in_*``)     in   2.9 ns   6.666 - 2.9 - 0.22         Pin to the input register at the
+                                              = 3.546 ns                 north channel
+``feed_in_ready``               out  3.6 ns   6.666 - 3.6 - 0.22         Flip-flop beside its pin
+                                              = 2.846 ns
+Beam outputs (``beam_out_*``)   out  2.9 ns   3.546 ns                   Output register at the south
+                                                                         channel to the pin
+``beam_out_ready``              in   3.6 ns   2.846 ns, about 2.48 ns    Output register enables, count
+                                              after the 0.37 ns setup    and read pointer, about 2.9 ns
+                                                                         in the 1.2 layout
+==============================  ===  =======  =========================  ================================
+
+The feed inputs, the beam outputs and ``feed_in_ready`` had more than 1.2 ns
+of slack in the 1.2 sign-off and keep more than 0.59 ns. ``beam_out_ready``
+does not fit. In the 1.2 layout it passes an input buffer, a NOR, an
+inverter, a fan-out tree of sg13g2_buf_1 and sg13g2_buf_2 to about 45
+output register enables and an AOI22 at the D pin, 2.65 ns from the pin to
+the D pin in the 1.2 sign-off. Its slack there of +0.204 ns puts what it
+needs after setup at about 2.9 ns, against 2.846 - 0.37 = 2.48 ns at
+6.666 ns, about 0.40 ns short. It cannot be registered at its pin
+(section 5.4). Port registers take no scheduled skew either, because the port
+budgets count from the mean register arrival and sign-off bounds the skew at
+port registers.
+
+Table 20 lists every path class with less than 0.65 ns of setup slack in the
+1.2 sign-off (build of commit 33c8922, ``func`` mode, slow corner), grouped by
+the logic that closes it, with its slack at 6.666 ns taken as the 1.2 slack
+less 0.604 ns. Register names are shortened to the last level of the
+hierarchy, and the endpoint count is the sum over the classes of a group.
+At the typical and fast corners no endpoint of 1.2 was below 0.65 ns, and the
+worst setup of the ``shift`` mode was +2.83 ns at 20 ns, so neither needs a
+lever. The levers are numbered as in Table 21.
+
+Table 20. Path classes below 0.65 ns of setup slack in revision 1.2.
+
+=================  ===============================  ======  ========  ====  =======  ==============================
+Group              Start to end                     1.2     6.666 ns  Ends  Levers   Paid by
+=================  ===============================  ======  ========  ====  =======  ==============================
+Lanes, Q sample    ``sample_q_held`` to             +0.128  -0.476    107   1 to 5   Complex combine (stage 6),
+                   ``partial_iq``, ``partial_qq``                                    above +0.59 ns
+Lanes, I sample    ``sample_i_held`` and            +0.251  -0.353    105   1 to 5   Complex combine (stage 6),
+                   ``weight_i_held`` to                                              above +0.59 ns
+                   ``partial_qi``, ``partial_ii``
+Beam ready         ``beam_out_ready`` to the        +0.204  -0.400    44    1 to 3,  Area and power at the south
+                   output registers and                                     7        channel
+                   ``count``
+Ingest counters    ``input_data`` and               +0.225  -0.379    10    1, 2, 4  Paths out of the counters,
+                   ``beat_count`` to ``counter``                                     above +0.59 ns (skew on the
+                                                                                     counters only)
+Feed address       ``stageN_bank`` to feed SRAM     +0.335  -0.269    15    1, 2,    Two flip-flops (lever 6), read
+                   ``B_ADDR`` and ``B_MEN``                                 6, 9     margin and port B input hold
+                                                                                     (lever 9)
+Stage 9            ``cluster_shift`` to             +0.360  -0.244    33    1 to 4,  Paths out of ``result_data``,
+                   ``result_data`` and                                      8        above +0.59 ns
+                   ``out_saturated``
+Stage 7 to 8       ``term`` to ``addend``           +0.448  -0.156    17    1 to 4   Addend to accumulator, +1.077
+                                                                                     ns in 1.2, +0.473 ns at
+                                                                                     6.666 ns
+=================  ===============================  ======  ========  ====  =======  ==============================
+
+A group's figure is that of its worst class. A path that is not among the
+classes below 1.2 ns in the 1.2 sign-off keeps more than 0.59 ns at
+6.666 ns, which is the room that the paths out of a delayed group have. Just
+above the line, the read pointer of the output FIFO (+0.688 ns, 4 endpoints)
+keeps about +0.08 ns and takes lever 7 with the count. The accumulator loop
+had +0.909 ns and keeps +0.305 ns. Nothing may move into it, and a
+register that feeds itself gains nothing from skew.
+
+The levers are tried in the order of Table 21, cheapest first. Levers 5 to 8
+change the RTL and are used only where a path report shows logic depth that
+levers 1 to 4 cannot reach. They keep the function and the cycle at every
+port, move nothing into the accumulator loop, and form a patch of their own
+that is applied after the 1.1 patch. Lever 9 changes the tree alone.
+
+Table 21. Levers of revision 1.3 in the order they are tried.
+
+===  ==========================================  ========================  ====================================
+No.  Lever                                       Groups                    Cost elsewhere
+===  ==========================================  ========================  ====================================
+1    Synthesis delay target of 5,300 ps          all                       Area, cells and power in the
+                                                                           critical cones
+2    Setup repair with a margin at placement     all                       Buffers and larger cells, area and
+     and after the tree                                                    power
+3    Placement of the lanes, the accumulator     Lanes, beam ready,        Longer wires on the paths out of
+     and the output logic beside their inputs    stage 9, stage 7 to 8     the moved logic, density at the
+                                                                           band centre
+4    Skew scheduled in the designed tree of      Lanes, ingest counters,   The stage out of the group, hold
+     1.2: a group clocked later where the        stage 9, stage 7 to 8     at fast on short paths and scan
+     stage into it is critical and the stage                               links into it, and the buffers of
+     out of it has room                                                    the later tap
+5    Work moved between lane stages 5 and 6      Lanes                     Time of the complex combine
+6    A local copy of the stage-2 bank bit at     Feed address              Two more scan flip-flops in the
+     each end of the strip                                                 chains
+7    Both outcomes of the output FIFO read       Beam ready                A second next-state cone for the
+     computed ahead, so that                                               output registers, count and read
+     ``beam_out_ready`` drives only a final                                pointer, and a select at each D
+     select near its pin                                                   pin
+8    The frame's shift decoded into a            Stage 9                   Flip-flops for the decoded shift,
+     register ahead of stage 9                                             in the scan chains
+9    A later leaf of its own for the feed        Feed address              Read margin (about 1.2 ns) and the
+     SRAMs' read clock ``B_CLK``, while their                              hold margin of the port B inputs
+     write clock and the weight SRAM clocks
+     keep the full advance
+===  ==========================================  ========================  ====================================
+
+A skew of 0.45 ns at slow is about 0.20 ns at fast, against hold slack near
++0.05 ns in 1.2. Short paths and scan links from on-time registers into a
+delayed group therefore need hold buffers, counted in area and power, or a
+scan order that avoids such links, in both modes. Each scheduled skew is
+added to this section as it is built, with its reason, its size, the worst
+setup slack of the stages into and out of the group, and the hold slack at
+the fast corner in both modes.
+
+Each lever is judged at placement, at the slow corner on the flow's estimate
+against these budgets, and again at the tree stage. A database is routed only
+when its timing after the tree is within about 0.1 ns of zero at slow,
+allowing for the estimate's known offset to extraction, and global routing
+shows no overflow. In 1.2 the tree stage read the mean register arrival about
+0.17 ns and the spread about 0.11 ns lower than the extracted block.
+
+The attempts, the scheduled skews as built and the final slacks are kept in
+the run record of revision 1.3 and in the integration notes.
+
 8. Integration notes
 ====================
 
