@@ -157,3 +157,33 @@ No.   Severity   Failing case                                    Fix            
                  the pin and its registers come 0.70 ns after    (Chukar-BFN Specification, section 7.2).
                  it.
 ====  =========  ==============================================  ============================================  ==================================
+
+4. Review of revision 1.3
+=========================
+
+The plan of revision 1.3, the 150 MHz grade of the 1.1 function, was
+reviewed in the same way. Table 4 gives its findings, each fixed in the plan
+(Chukar-BFN Specification, section 7.3). They continue the numbering of
+Table 3.
+
+Table 4. Findings of the revision 1.3 review.
+
+====  =========  ==============================================  ============================================  ==================================
+No.   Severity   Failing case                                    Fix                                           Covered by
+====  =========  ==============================================  ============================================  ==================================
+26    serious    The stage-2 bank select into the feed SRAM      Listed in the census with its own levers: a   slack of the path at placement,
+                 address pins falls to about -0.05 ns at         local copy of the bank bit at each end of     tree stage and sign-off in the
+                 6.666 ns and was left out of the levers.        the strip, or a later read clock leaf.        run record of 1.3
+27    serious    ``beam_out_ready`` needs about 0.43 ns more     Repair at placement with a margin, then both  sign-off port timing in ``func``
+                 than its inside budget, with no stage to move   outcomes of the FIFO read computed ahead if   at slow, and the locked bench on
+                 into and port-register skew bounded.            the path report calls for it.                 the RTL of 1.3
+28    serious    Scheduled skew breaks hold at fast on scan      Skew listed with the hold slack at fast in    hold at fast in ``func`` and
+                 links and short paths in both modes.            both modes. Scan order avoids links into a    ``shift``, and the scan shift
+                                                                 delayed group, or the hold cells are          simulation of every chain
+                                                                 counted in area and power.
+29    minor      Moving stage-9 logic into stage 8 enters the    Nothing moves into the accumulator loop. The  slack of the loop and of stage 9
+                 accumulator loop, which keeps only about        shift is decoded into a register ahead of     at sign-off
+                 +0.27 ns.                                       stage 9 instead.
+30    minor      A power target of 70.0 mW broke the stated      The target is 69.8 mW, 5 % above 1.2 scaled   sign-off ``power_mw`` goal of
+                 5 % energy cap.                                 to 150 MHz.                                   ``chukar_bfn_r1_3``
+====  =========  ==============================================  ============================================  ==================================
