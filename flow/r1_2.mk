@@ -11,7 +11,7 @@ R12_MAKE   = $(MAKE) --no-print-directory BUILD=$(R12) RTL_FILES="$(R12_RTL)" FI
 R12_CONFIG := signoff/$(DESIGN)_r1_2.toml
 
 .PHONY: r1-2-place r1-2-cts r1-2-route r1-2-final r1-2-views r1-2-views-commit r1-2-clock-figures r1-2-signoff \
-        r1-2-function r1-2-picture
+        r1-2-function r1-2-picture r1-2-pictures
 
 # ============================================================================
 # Stages
@@ -118,3 +118,7 @@ $(R12)/pictures/tree.png: flow/r1_2/picture.py
 	@mkdir -p $(@D)
 	$(KLAYOUT_PY) flow/r1_2/picture.py --def $(R12)/$(R12_FINAL).def --lef $(KIT_LEFS) --map $(KIT_MAP) \
 	    --lyp $(KIT_LYP) --out $@
+
+# Placed and routed layout
+r1-2-pictures: $(ECO)/copy.done
+	$(R12_MAKE) pictures

@@ -77,6 +77,11 @@ Sustained workload                     1.000 groups per cycle
 DRC, LVS                               0, clean
 =====================================  ====================================
 
+The routed layout of release 1.0, from the GDS of ``6_2_eco``:
+
+.. image:: ../doc/images/chukar_bfn_routed.png
+   :alt: Routed layout of release 1.0
+
 4. Views
 ========
 

@@ -9,11 +9,12 @@ valid/ready stream. Eight SRAM macros hold sixteen frames of feed samples and
 two banks of weight lists. The payload processor carries two instances, one
 per sub-band.
 
-![Routed layout of chukar_bfn](doc/images/chukar_bfn_routed.png)
+![Routed layout of chukar_bfn, revision 1.2](doc/images/chukar_bfn_r1_2_routed.png)
 
-The routed block, 3,191.04 x 714.42 um: SRAM rows along the north and south
-edges (weight macros at the ends, feed macros beside the centre channels),
-the logic band between them.
+The routed block of revision 1.2, the current release, 3,191.04 x 714.42 um:
+SRAM rows along the north and south edges (weight macros at the ends, feed
+macros beside the centre channels), the logic band between them. The layout
+of release 1.0 is in its release record.
 
 **Status: signed off, revision 1.2, a new implementation of the 1.1
 function with a designed clock tree.** In a clone with an empty build
