@@ -210,10 +210,9 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 # ============================================================================
 # The whole build from a clean checkout with its views, the project's own
 # checks on the final database and the views, then the sign-off command.
-# Release 1.0 first, then revision 1.1 by its ECO on the 1.0 database.
 # Release 1.0, then revision 1.1 by its ECO on the 1.0 database, then
-# revision 1.2 from the patched RTL. Every tool is checked before the first
-# stage.
+# revision 1.2 from the patched RTL and revision 1.3, the 150 MHz grade.
+# Every tool is checked before the first stage.
 signoff: tools
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory reset-check check-floorplan check-views check-views-cases
@@ -221,6 +220,7 @@ signoff: tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory r1-2-signoff
+	$(MAKE) --no-print-directory r1-3-signoff
 
 # ============================================================================
 # Tools
