@@ -16,7 +16,7 @@ R13_CONFIG := signoff/$(DESIGN)_r1_3.toml
 R13_SIGNOFF := build/signoff/$(DESIGN)_r1_3
 
 .PHONY: r1-3-synth r1-3-place r1-3-cts r1-3-route r1-3-final r1-3-views r1-3-views-commit r1-3-signoff \
-        r1-3-function r1-3-figures
+        r1-3-function r1-3-figures r1-3-pictures
 
 # ============================================================================
 # Stages
@@ -60,8 +60,9 @@ r1-3-function:
 # ============================================================================
 # Clock insertion and power at each corner on the views' SPEF, at 6.666 ns
 # under the grade's wrapper and at 7.27 ns with the shared constraints, the
-# clock network by part with sign-off's parasitics and workload, and the
-# largest change of each timing model against revision 1.2.
+# views' own clock reports, the clock network by part with sign-off's
+# parasitics and workload, and the largest change of each timing model
+# against revision 1.2.
 R13_FIGURES  := runs/r1_3_figures.txt
 R13_FIG_DIR  := $(R13)/figures
 R13_FIG_ENV   = DATABASE=$(R13)/$(R13_FINAL).odb CHAINS=$(R13)/scan_chains.txt THREADS=4
@@ -89,6 +90,10 @@ r1-3-figures: $(R13_SIGNOFF)/report.json
 	      echo; echo "== integration, $$clock MHz grade constraints, $$corner"; \
 	      grep -E '^(clock|power) ' $(R13_FIG_DIR)/integration_$${clock}_$$corner.log || exit 1; \
 	  done; done; \
+	  for corner in slow typ fast; do \
+	      echo; echo "== clock insertion of the views, 0.15 ns slew and no driver, $$corner"; \
+	      cat $(R13)/views/reports/clock_func_$$corner.rpt || exit 1; \
+	  done; \
 	  echo; echo "== clock network, typical, sign-off parasitics and workload"; \
 	  grep -E '^(figures|tree|arrival|power) ' $(R13_FIG_DIR)/clock_typ.log || exit 1; \
 	  for mode in func shift; do for corner in slow typ fast; do \
@@ -100,3 +105,9 @@ r1-3-figures: $(R13_SIGNOFF)/report.json
 
 $(R13_SIGNOFF)/report.json:
 	@echo "run make r1-3-signoff first"; exit 1
+
+# ============================================================================
+# Pictures
+# ============================================================================
+r1-3-pictures: $(ECO)/copy.done
+	$(R13_MAKE) pictures
