@@ -653,6 +653,133 @@ Mode       Slow                  Typical               Fast
 =========  ====================  ====================  ====================
 
 The shift estimates of 1.2 are about 8 % above those of 1.1. Of the 1.2
-shift estimate the clock network takes 2.6 to 3.8 mW; the rest was not
-broken down, and the cause of the rise is not shown. The static drop at the measured power
+shift estimate the clock network takes 2.6 to 3.8 mW. Section 12 gives the
+cause of the rise, which lies in the estimate's method. The static drop at the measured power
 is 0.095 % (1.14 mV) with the feed points of section 7.
+
+12. Revision 1.3
+================
+
+Revision 1.3 is the 150 MHz grade of the 1.1 function (Chukar-BFN
+Specification, section 7.3). Its period is 6.666 ns, and it keeps the
+outline, the pins, their order, layers and shapes, the supply pins and the
+scan chains of 1.2, which sign-off's frozen check compares with the 1.0
+``6_2_eco``. Its LEF drops into the place of 1.2. It is built from the same
+netlist as 1.2 with the tree of 1.2, and differs in the timing repair that
+the shorter period needed.
+
+The budgets outside the block stay in ns, so the time inside shrinks by the
+whole 0.604 ns. Table 18 gives the budgets at 6.666 ns, counted from the
+mean register arrival and less the setup uncertainty. At 137.5 MHz the
+block runs with the 1.2 budgets, each 0.604 ns wider inside, since its
+delays do not depend on the clock. That follows from the timing models and
+was not signed off at 7.27 ns.
+
+Table 18. Port budgets of revision 1.3.
+
+==============================  ===  =======  ===============================
+Ports                           Dir  Outside  Inside
+==============================  ===  =======  ===============================
+Feed inputs (``feed_in_*``)     in   2.9 ns   6.666 - 2.9 - 0.22 = 3.546 ns
+``feed_in_ready``               out  3.6 ns   6.666 - 3.6 - 0.22 = 2.846 ns
+Beam outputs (``beam_out_*``)   out  2.9 ns   3.546 ns
+``beam_out_ready``              in   3.6 ns   2.846 ns
+==============================  ===  =======  ===============================
+
+Table 19 gives the insertion delay of 1.3 in the two conditions of Table 5,
+from the same script on the views of ``6_3_eco`` of the build of commit
+59345da, as ``make r1-3-figures`` collects them in
+``runs/r1_3_figures.txt``. The mean register arrival at the slow corner
+with the sg13g2_buf_4 drive is 2.058 ns, 0.028 ns less than 1.2, and the
+SRAM advance 0.791 ns. The chip keeps the balance it has for 1.2 within
+about 30 ps.
+
+Table 19. Clock insertion delay of revision 1.3 from the clk pin.
+
+=================================  ================  ================  ================
+Figure                             Slow              Typical           Fast
+                                   (1.08 V, 125 C)   (1.20 V, 25 C)    (1.32 V, -40 C)
+=================================  ================  ================  ================
+Driven by sg13g2_buf_4
+Registers, earliest                1.851 ns          1.189 ns          0.817 ns
+Registers, mean                    2.058 ns          1.328 ns          0.911 ns
+Registers, latest                  2.219 ns          1.417 ns          0.968 ns
+SRAM clock pins, mean              1.267 ns          0.830 ns          0.581 ns
+SRAM advance over register mean    0.791 ns          0.499 ns          0.330 ns
+Load at the clk pin                0.018 to 0.019    0.019 to 0.020    0.020 to 0.021
+                                   pF                pF                pF
+At 0.15 ns slew, no driver
+Registers, earliest                1.878 ns          1.224 ns          0.849 ns
+Registers, mean                    2.084 ns          1.363 ns          0.943 ns
+Registers, latest                  2.246 ns          1.452 ns          1.001 ns
+SRAM clock pins, mean              1.293 ns          0.865 ns          0.614 ns
+SRAM advance, each pin             0.785 to          0.491 to          0.323 to
+                                   0.802 ns          0.505 ns          0.338 ns
+=================================  ================  ================  ================
+
+Table 20 gives the largest change of any timing table value of each mode
+and corner from 1.2 to 1.3, as ``scripts/liberty_difference.py`` printed it
+for the views of both (the command of section 10, with
+``views/revision_1_2/`` and ``views/revision_1_3/``). Both modes change
+alike.
+
+Table 20. Timing model changes from 1.2 to 1.3.
+
+=====  =======  ========================  ======================  ======================
+Mode   Corner   Delay, ps (pin)           Setup, ps (pin)         Hold, ps (pin)
+=====  =======  ========================  ======================  ======================
+func   slow     186.5 (beam_out_data 6)   728.4 (feed_in_data 3)  606.9 (feed_in_data 27)
+func   typical  126.8 (beam_out_data 6)   471.4 (feed_in_data 3)  387.9 (feed_in_data 27)
+func   fast     86.9 (beam_out_data 6)    327.8 (feed_in_data 3)  268.5 (feed_in_data 27)
+shift  slow     186.5 (beam_out_data 6)   728.4 (feed_in_data 3)  606.9 (feed_in_data 27)
+shift  typical  126.8 (beam_out_data 6)   471.4 (feed_in_data 3)  387.9 (feed_in_data 27)
+shift  fast     86.9 (beam_out_data 6)    327.8 (feed_in_data 3)  268.5 (feed_in_data 27)
+=====  =======  ========================  ======================  ======================
+
+The largest input changes sit on ``feed_in_data[3]``, ``[6]`` and ``[27]``.
+The hold repair at global routing put an sg13g2_dlygate4sd3_1 behind each of
+these pins, which adds about 0.66 ns at slow. Their setup time in the model
+rises from -1.11 to -0.41 ns at slow and their hold time falls from 1.40 to
+0.88 ns. Sign-off still finds 1.57 ns of setup slack on them against the
+2.9 ns budget outside. The clock-to-output delays fall by up to 0.19 ns. The chip times with the new models and keeps the
+budgets of Table 18.
+
+Table 21 gives the power of one instance of 1.3 by the method of section
+7.3, at 150 MHz and at 137.5 MHz. The functional figure at the typical
+corner at 150 MHz was measured by the sign-off of the build of commit
+59345da on the sustained workload, of which the clock network takes
+8.31 mW. The other figures are estimates on the same database. The
+functional ratios to that figure are 0.832 at slow and 1.238 at fast at
+150 MHz, and 0.763, 0.917 and 1.135 at 137.5 MHz. Shift is at 50 MHz in
+either grade.
+
+Table 21. Power of one instance of revision 1.3.
+
+=========================  ====================  ====================  ====================
+Mode and clock             Slow                  Typical               Fast
+                           (1.08 V, 125 C)       (1.20 V, 25 C)        (1.32 V, -40 C)
+=========================  ====================  ====================  ====================
+``func`` at 150 MHz        55.6 mW (estimate)    66.9 mW (measured)    82.8 mW (estimate)
+``func`` at 137.5 MHz      51.0 mW (estimate)    61.3 mW (estimate)    75.9 mW (estimate)
+``shift`` at 50 MHz        73.0 mW (estimate)    88.4 mW (estimate)    112.0 mW (estimate)
+=========================  ====================  ====================  ====================
+
+At 137.5 MHz 1.3 takes about as much as 1.2 (61.0 mW measured). The static
+drop at the measured power is 0.076 % (0.91 mV) with the feed points of
+section 7.
+
+The shift estimates of Tables 10, 17 and 21 are vectorless. The scan inputs
+are given an activity of 0.5 and the tool carries it through the chains and
+the logic behind them, and the command also toggles ``scan_en``,
+``scan_mode`` and ``rst_n``, whose case analysis it does not respect.
+The 8 % by which 1.2 read above 1.1 comes from that propagation and not
+from the design. Repeated at the typical corner on the 1.1 ``7_metal_eco``
+and the 1.2 ``6_3_eco``, each with its own parasitics, the whole rise lies
+in logic cells that the propagation credits with ten or more transitions
+in a 20 ns cycle, most of them in the four multiply lanes. Their netlist was
+synthesized again for 1.2 and carries 2.4 % more load but about 19 % more
+propagated activity, while the 1.2 tree takes 2.3 mW less than the 1.1 tree.
+With the activity of every scan flip-flop output set to 0.5 instead, the
+two read 88.1 and 88.6 mW. The shift figures are therefore estimates on the
+high side for sizing the test supply, not measurements. No figure from a
+simulated shift pattern has been made.

@@ -860,8 +860,8 @@ At the slow corner a stage has the period of 6.666 ns less 0.22 ns of setup
 uncertainty and about 0.32 ns of derate (5 % on a path of about 6.4 ns).
 With 0.45 ns from clock to Q and 0.35 ns of setup this leaves
 6.666 - 0.22 - 0.32 - 0.45 - 0.35 = 5.33 ns of logic and wire between two
-flip-flops, 0.57 ns less than at 7.27 ns. Synthesis therefore maps to a
-delay target of 5,300 ps, where 1.0 and 1.2 use 5,900 ps. A path that met
+flip-flops, 0.57 ns less than at 7.27 ns. The plan therefore gave synthesis
+a delay target of 5,300 ps, where 1.0 and 1.2 use 5,900 ps. A path that met
 7.27 ns keeps its delays at 6.666 ns, so its slack falls by the 0.604 ns of
 the period. Table 18 gives the paths of section 5.3 at the new period, with the
 margin taken from the 1.2 sign-off where one was measured.
@@ -1019,7 +1019,17 @@ shows no overflow. In 1.2 the tree stage read the mean register arrival about
 0.17 ns and the spread about 0.11 ns lower than the extracted block.
 
 The attempts, the scheduled skews as built and the final slacks are kept in
-the run record of revision 1.3 and in the integration notes.
+the run record of revision 1.3 and in the integration notes, section 12.
+
+As built, lever 1 changed nothing. ABC reports a delay of about 62 ns for
+the mapped network at either target, so the target never binds and the
+netlist of 1.3 is that of 1.2. Lever 2 closed every class. Setup repair at
+placement, with ideal clocks and a margin of 0.20 ns, took the worst path
+from -0.341 to +0.117 ns, and repair after the tree and at routing to
+0.05 ns, with the closing round at 0.15 ns, left +0.073 ns at sign-off on
+the build of commit 59345da, on a lane partial product. Levers 3 to 9 were
+not needed. No skew is scheduled, the tree is that of 1.2, and the RTL is
+that of 1.1.
 
 8. Integration notes
 ====================

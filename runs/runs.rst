@@ -12,7 +12,8 @@ The ECO rows of revision 1.1 route incrementally on the 1.0 guides, so
 their overflow is n/a; the first of them ran the decks, the others did not. The rows of revision
 1.2 are its own builds; the first stopped in the second ECO round's
 detailed routing, and the next two were signed off on timing and power
-alone.
+alone. The rows of revision 1.3 are its placement, with ideal clocks after
+the grade's setup repair, and its sign-off at 6.666 ns.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -35,4 +36,6 @@ r1.2, f5dc93b      sign-off    +0.038      0         +0.031    0         n/a    
 r1.2, 151399a      sign-off    +0.013      0         +0.051    0         n/a       n/a           r1_2.rst
 r1.2, 33c8922      sign-off    +0.128      0         +0.050    0         0, 0      448,957       r1_2.rst
 rel 1.2, 75949f3   sign-off    +0.128      0         +0.050    0         0, 0      448,957       release_1_2.rst
+r1.3, 59345da      placement   +0.117      0         n/a       n/a       n/a       n/a           r1_3.rst
+r1.3, 59345da      sign-off    +0.073      0         +0.050    0         0, 0      453,620       r1_3.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -66,3 +66,22 @@ chukar_bfn_r1_2,setup_slack_ns,0.127745
 chukar_bfn_r1_2,synth_cells,30432
 chukar_bfn_r1_2,timed_endpoints,16518
 chukar_bfn_r1_2,wire_length_um,1.78934e+06
+chukar_bfn_r1_3,bench_cycles,3895
+chukar_bfn_r1_3,bench_groups_per_cycle,1
+chukar_bfn_r1_3,bench_status_beat4_wrong,0
+chukar_bfn_r1_3,bench_status_packets,2
+chukar_bfn_r1_3,bench_window_end_ns,23684.3
+chukar_bfn_r1_3,bench_window_start_ns,6406
+chukar_bfn_r1_3,cell_area_um2,453620
+chukar_bfn_r1_3,core_area_um2,2.24883e+06
+chukar_bfn_r1_3,die_area_um2,2.27974e+06
+chukar_bfn_r1_3,excepted_endpoints,6
+chukar_bfn_r1_3,exceptions,6
+chukar_bfn_r1_3,hold_slack_ns,0.050155
+chukar_bfn_r1_3,max_delays_ns,2
+chukar_bfn_r1_3,period_ns,6.666
+chukar_bfn_r1_3,power_mw,66.8693
+chukar_bfn_r1_3,setup_slack_ns,0.07288
+chukar_bfn_r1_3,synth_cells,30432
+chukar_bfn_r1_3,timed_endpoints,16518
+chukar_bfn_r1_3,wire_length_um,1.79582e+06

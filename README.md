@@ -39,6 +39,19 @@ registers that 1.1 built from spare flip-flops are scan flip-flops again.
 run record of 1.2 is `runs/r1_2.rst`; the release records are
 `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release.rst`.
 
+**Revision 1.3, the 150 MHz grade, passes sign-off on its build but is not
+released.** It runs the 1.1 function at 6.666 ns behind the outline, pins
+and tree of 1.2, from the same netlist, with setup repair at placement
+added to the shared flow (specification, section 7.3; `runs/r1_3.rst`).
+`make r1-3-signoff` on the build of commit 59345da passed every check but
+the committed views and the recorded figures, which were then committed;
+the renewed `signoff run signoff/chukar_bfn_r1_3.toml --record` on the same
+build printed `SIGNOFF PASS chukar_bfn_r1_3: 31 passed`. Setup at slow is +0.073 ns,
+power 66.87 mW and clock power 8.31 mW. Its release record, one
+uninterrupted `make signoff` on a clean clone of the final commit followed
+by a `--release` run, has not been made, so 1.2 stays the current release.
+The LEF of 1.3 drops into the place of 1.2 (integration notes, section 12).
+
 ## Targets and results
 
 Table rows give the specification's targets with the figures of release 1.0
@@ -72,22 +85,42 @@ for 1.1 and `6_3_eco` for 1.2.
 | Functional setup at slow against 1.1 (1.2) | >= +0.108 ns | | +0.108 ns | +0.128 ns | met |
 | Spare flip-flops scanned (1.2) | both registers in chains | | not scanned | both scanned, 3,012 in 8 chains | met |
 
+Revision 1.3 has targets of its own at 6.666 ns, from the sign-off of the
+build of commit 59345da against 1.2's sign-off at 7.27 ns.
+
+| Target of 1.3 | Specification | Revision 1.2 at 7.27 ns | Revision 1.3 at 6.666 ns | Status |
+|---|---|---|---|---|
+| Core clock, setup at slow with 5 % OCV | 6.666 ns, slack >= 0 | +0.128 ns | +0.073 ns | met |
+| Scan shift clock, setup at slow | 20 ns, slack >= 0 | +2.832 ns | +2.476 ns | met |
+| Hold at every corner, both modes | slack >= 0 | +0.050 ns | +0.050 ns | met |
+| Total power at the workload, typical | <= 69.8 mW | 60.99 mW | 66.87 mW | met |
+| Clock network power at the workload, typical | <= 9.0 mW | 7.58 mW | 8.31 mW | met |
+| Sustained workload | >= 0.97 groups per cycle | 1.000 | 1.000 | met |
+| Static IR drop | <= 3 % per rail | 0.095 % | 0.076 % | met |
+| Placed cells | <= 62,000 | 30,601 | 31,022 | met |
+| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
+| DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
+| Release record from one uninterrupted `make signoff` | at the final commit | made | not made | open |
+
 The arrival figures of 1.2 come from `scripts/integration_figures.tcl` on
 the views of `6_3_eco`, and `make r1-2-clock-figures` writes them with the
 tree's power by part, cells by level and wire by layer into
 `runs/r1_2_clock_figures.txt`. The flow's slack agrees with sign-off's on
 the same database; the table per database, mode and corner for 1.0 is in
-`runs/flow_vs_signoff.rst`. Nothing is pending.
+`runs/flow_vs_signoff.rst`. Nothing is pending in `signoff/`; the open
+item of 1.3 is its release record.
 
 ## Hand-off views
 
 `make views` writes every view of release 1.0 from `6_2_eco` into
 `build/chukar_bfn/views/`, `make eco-views` those of revision 1.1 from
 `7_metal_eco` into `build/eco/views/`, and `make r1-2-views` those of
-revision 1.2 from `6_3_eco` into `build/r1_2/views/`. `make check-views`,
-`make eco-check-views` and the check of `make r1-2-signoff` hold them to
-their layouts. The text views are kept in `views/` (1.0),
-`views/revision_1_1/` (1.1) and `views/revision_1_2/` (1.2), and sign-off
+revision 1.2 from `6_3_eco` into `build/r1_2/views/`, and `make r1-3-views`
+those of revision 1.3 from its `6_3_eco` into `build/r1_3/views/`. `make
+check-views`, `make eco-check-views` and the checks of `make r1-2-signoff`
+and `make r1-3-signoff` hold them to their layouts. The text views are kept
+in `views/` (1.0), `views/revision_1_1/` (1.1), `views/revision_1_2/` (1.2)
+and `views/revision_1_3/` (1.3, constraints at 6.666 ns), and sign-off
 compares them with each build.
 
 | View | File | Kept in the repository |
@@ -111,10 +144,12 @@ scan and power figures that the chip needs.
 | `model/` | bit-exact Python reference model and its tests |
 | `tests/cases/` | generated stimulus and expected results, their generator, and bad inputs for the project's own checks |
 | `tests/scan/`, `tests/reset/` | scan shift simulation and four-state reset simulation |
-| `constraints/` | one SDC for each mode, `func` and `shift` |
+| `constraints/` | one SDC for each mode, `func` and `shift`; the 150 MHz functional SDC in `constraints/r1_3/` |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, make rules, and KLayout scripts |
 | `eco/` | revision 1.1: RTL and bench patches, tap list, metal ECO script and its make rules |
 | `flow/r1_2/` | revision 1.2: clock tree script and settings, closing ECO round, tree picture |
+| `flow/r1_3/` | revision 1.3: the wrapper that runs the shared stage scripts with the grade's settings and constraints, the setup repair after placement |
+| `grade/` | the design description of revision 1.3, at 6.666 ns |
 | `scripts/` | floorplan, scan and view checks, figure and table generators |
 | `signoff/` | sign-off configuration, the specification's limits, the drop feed points |
 | `views/` | hand-off views kept for chip integration, those of 1.1 in `views/revision_1_1/` |
@@ -131,7 +166,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design check of revision 1.2, and the tool check with its bad case |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2 and 1.3, and the tool check with its bad case |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
@@ -142,8 +177,10 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make eco-views` | the views of revision 1.1; `make eco-views-commit` copies the text views to `views/revision_1_1/` |
 | `make r1-2-views` | revision 1.2: synthesis of the patched copy, the 1.0 stages with the 1.2 tree, three ECO rounds and the views, under `build/r1_2/` |
 | `make r1-2-clock-figures` | the tree figures of 1.0 and 1.2 at the tree stage and of the routed 1.1 and 1.2, into `runs/r1_2_clock_figures.txt` |
+| `make r1-3-views` | revision 1.3: the 1.2 netlist through the shared stages under the grade's wrapper at 6.666 ns, with the 1.2 tree, three ECO rounds and the views, under `build/r1_3/` |
+| `make r1-3-figures` | the integration figures of 1.3 at each corner at 150 and 137.5 MHz and its timing model changes against 1.2, into `runs/r1_3_figures.txt` |
 | `make tools` | checks that every tool the build needs is installed; `make signoff` runs it first |
-| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`), then revision 1.2 (its build, views, checks and a full `signoff run` of `chukar_bfn_r1_2`) |
+| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`), then revision 1.2 (its build, views, checks and a full `signoff run` of `chukar_bfn_r1_2`), then revision 1.3 (the same for `chukar_bfn_r1_3`, and its figures) |
 
 `THREADS` sets the thread count of every tool (default 8); runs repeat
 exactly at a fixed count. A stage runs again only when the content of its
