@@ -81,7 +81,11 @@ The tree of 1.2 then met the placed database within 10 ps after its
 repair, and global routing had no overflow, so the database was routed.
 Extraction of ``6_final`` read -0.093 ns, against -0.378 ns in 1.2 at
 7.27 ns, and the two ECO rounds of 1.0 and the closing round of 1.2, at the
-grade's margins, brought it to +0.073 ns at sign-off. The first attempt
+grade's margins, brought it to +0.073 ns at sign-off. The first ECO round
+put three antenna diodes on one net after its repair, and the second round
+found one net over its capacitance limit and buffered it. The closing
+round repaired after all earlier diodes and found no antenna fault after its
+own routing, so no diode follows the last repair. The first attempt
 closed every path class, so levers 3 to 9 of the plan were not tried: the
 placement is the flow's, no skew is scheduled, and the RTL is that of 1.1.
 
