@@ -176,6 +176,19 @@ the standard cell area from 448,957 to 453,620 um2. The static drop is
 0.076 % (0.91 mV), the clock slew at most 82 ps, and no slew, capacitance
 or fanout limit is broken.
 
+A second build was made in a clean clone of commit c6be03a with an empty
+build folder, into which only the 1.0 build of the 1.2 release clone was
+copied for the frozen check. ``make r1-3-signoff THREADS=8`` rebuilt 1.3
+from synthesis, and its views equal those of the main build byte for byte
+(GDS view 4a45703124c7b673ae06afc088fab39fb8630c94ed6d6cfe9ea31f08406fd3cc,
+slow SPEF 224a43db1f2f05543aab10cf129a9cfb592f8ef051a96e8b1472fc8d07bcd54f).
+Its sign-off passed every check but the recorded figures, which that commit
+did not yet hold. After the clone was updated to commit e44856c, which
+changes records and documents only, ``signoff run
+signoff/chukar_bfn_r1_3.toml --release`` on the same build printed
+``SIGNOFF PASS chukar_bfn_r1_3: 32 passed``. Neither is the release record,
+which needs one uninterrupted ``make signoff`` from an empty build folder.
+
 4. Layout
 =========
 
