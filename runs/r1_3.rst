@@ -186,7 +186,9 @@ Its sign-off passed every check but the recorded figures, which that commit
 did not yet hold. After the clone was updated to commit e44856c, which
 changes records and documents only, ``signoff run
 signoff/chukar_bfn_r1_3.toml --release`` on the same build printed
-``SIGNOFF PASS chukar_bfn_r1_3: 32 passed``. Neither is the release record,
+``SIGNOFF PASS chukar_bfn_r1_3: 32 passed``, without the kit's extra DRC
+rules, which the command leaves out of a release run of this size (the main
+build's sign-off ran them). Neither is the release record,
 which needs one uninterrupted ``make signoff`` from an empty build folder.
 
 4. Layout

@@ -46,7 +46,9 @@ added to the shared flow (specification, section 7.3; `runs/r1_3.rst`).
 `make r1-3-signoff` on the build of commit 59345da passed every check but
 the committed views and the recorded figures, which were then committed;
 the renewed `signoff run signoff/chukar_bfn_r1_3.toml --record` on the same
-build printed `SIGNOFF PASS chukar_bfn_r1_3: 31 passed`. Setup at slow is +0.073 ns,
+build printed `SIGNOFF PASS chukar_bfn_r1_3: 31 passed`. A clean clone
+rebuilt 1.3 byte for byte, and `--release` on it printed `SIGNOFF PASS
+chukar_bfn_r1_3: 32 passed` (`runs/r1_3.rst`, section 3). Setup at slow is +0.073 ns,
 power 66.87 mW and clock power 8.31 mW. Its release record, one
 uninterrupted `make signoff` on a clean clone of the final commit followed
 by a `--release` run, has not been made, so 1.2 stays the current release.
