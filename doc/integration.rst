@@ -741,8 +741,25 @@ The hold repair at global routing put an sg13g2_dlygate4sd3_1 behind each of
 these pins, which adds about 0.66 ns at slow. Their setup time in the model
 rises from -1.11 to -0.41 ns at slow and their hold time falls from 1.40 to
 0.88 ns. Sign-off still finds 1.57 ns of setup slack on them against the
-2.9 ns budget outside. The clock-to-output delays fall by up to 0.19 ns. The chip times with the new models and keeps the
-budgets of Table 18.
+2.9 ns budget outside. The clock-to-output delays fall by up to 0.19 ns.
+The chip times with the new models and keeps the budgets of Table 18.
+
+These three cells repair no real hold miss. The global-route estimate at
+the fast corner gave the three inputs +0.045, +0.049 and +0.049 ns, with
+the 0.05 ns hold uncertainty counted, and the repair fills every endpoint
+up to its own margin of 0.05 ns. The next feed inputs stood at +0.057 ns,
+and the lowest in 1.2 at +0.060 ns. The placement of 1.3, timed against
+6.666 ns, moved the skid registers of bits 3 and 6 about 25 um east onto a
+later leaf of the tree (about 0.04 ns), put the register of bit 27 closer
+to its input buffer (0.021 ns less data delay), and left the reference
+register of the port budgets 0.014 ns earlier. On the routed database with
+the flow's extraction, the three inputs would hold by about +0.063, +0.052
+and +0.040 ns without the cells. These figures come from a rerun of the
+global-route stage of both revisions from their tree databases, which
+reproduced each log's repair counts and cell names, and from OpenSTA on
+the extracted 1.3 database with each cell's delay taken out. Sign-off was
+not run without the cells, and why the placer moved the registers was not
+traced.
 
 Table 21 gives the power of one instance of 1.3 by the method of section
 7.3, at 150 MHz and at 137.5 MHz. The functional figure at the typical

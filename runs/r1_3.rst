@@ -210,3 +210,11 @@ and the SRAM advance moved slightly against 1.2, because the repairs moved
 cells under the same tree (integration notes, section 12). Density rules
 were not run, and the SRAMs are black boxes in DRC and LVS, as in every
 release.
+
+The hold repair at global routing put a delay cell on ``feed_in_data[3]``,
+``[6]`` and ``[27]``. A rerun of that stage from the tree databases of 1.2
+and 1.3 reproduced both logs and showed the three inputs at +0.045 to
++0.049 ns at fast, just under the repair's margin of 0.05 ns, with no real
+miss. The placement had moved their skid registers onto a later leaf or
+closer to the input buffer (integration notes, section 12). The cells cost
+the block nothing but setup room on those pins, 1.57 ns of which is left.
