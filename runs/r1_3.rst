@@ -188,8 +188,10 @@ changes records and documents only, ``signoff run
 signoff/chukar_bfn_r1_3.toml --release`` on the same build printed
 ``SIGNOFF PASS chukar_bfn_r1_3: 32 passed``, without the kit's extra DRC
 rules, which the command leaves out of a release run of this size (the main
-build's sign-off ran them). Neither is the release record,
-which needs one uninterrupted ``make signoff`` from an empty build folder.
+build's sign-off ran them). Neither is the release record. That came
+from one uninterrupted ``make signoff`` in a clean clone of commit 722f201,
+which rebuilt every level with the same checksums and passed, followed by a
+passing ``--release`` run on the same build (release record of 1.3).
 
 4. Layout
 =========
@@ -203,11 +205,10 @@ The routed layout of 1.3 from the GDS of ``6_3_eco``, written by
 5. Not checked or left open
 ===========================
 
-The release record of 1.3, from one uninterrupted ``make signoff`` on a
-clean checkout of the final commit, has not been made. The setup margin at
-slow is 73 ps, all of it on the lane partial products. The insertion delay
-and the SRAM advance moved slightly against 1.2, because the repairs moved
-cells under the same tree (integration notes, section 12). Density rules
+The setup margin at slow is 73 ps, all of it on the lane partial products.
+The insertion delay and the SRAM advance moved slightly against 1.2,
+because the repairs moved cells under the same tree (integration notes,
+section 12). Density rules
 were not run, and the SRAMs are black boxes in DRC and LVS, as in every
 release.
 

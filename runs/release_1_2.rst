@@ -86,6 +86,12 @@ Release   File                         SHA-256
 1.2       ``chukar_bfn_slow.spef``     66c2019e8dab23c6f9e68b2dad8d968561a458eabff47c9855d0dbd36e4b6514
 ========  ===========================  ================================================================
 
+The routed layout of 1.2 from the GDS of ``6_3_eco``, written by
+``make r1-2-pictures``.
+
+.. image:: ../doc/images/chukar_bfn_r1_2_routed.png
+   :alt: Routed layout of revision 1.2
+
 4. Figures
 ==========
 

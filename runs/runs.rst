@@ -13,7 +13,7 @@ their overflow is n/a; the first of them ran the decks, the others did not. The 
 1.2 are its own builds; the first stopped in the second ECO round's
 detailed routing, and the next two were signed off on timing and power
 alone. The rows of revision 1.3 are its placement, with ideal clocks after
-the grade's setup repair, and its sign-off at 6.666 ns.
+the grade's setup repair, its sign-off at 6.666 ns and its release run.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -38,4 +38,5 @@ r1.2, 33c8922      sign-off    +0.128      0         +0.050    0         0, 0   
 rel 1.2, 75949f3   sign-off    +0.128      0         +0.050    0         0, 0      448,957       release_1_2.rst
 r1.3, 59345da      placement   +0.117      0         n/a       n/a       n/a       n/a           r1_3.rst
 r1.3, 59345da      sign-off    +0.073      0         +0.050    0         0, 0      453,620       r1_3.rst
+rel 1.3, 722f201   sign-off    +0.073      0         +0.050    0         0, 0      453,620       release_1_3.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -9,50 +9,47 @@ valid/ready stream. Eight SRAM macros hold sixteen frames of feed samples and
 two banks of weight lists. The payload processor carries two instances, one
 per sub-band.
 
-![Routed layout of chukar_bfn, revision 1.2](doc/images/chukar_bfn_r1_2_routed.png)
+![Routed layout of chukar_bfn, revision 1.3](doc/images/chukar_bfn_r1_3_routed.png)
 
-The routed block of revision 1.2, the current release, 3,191.04 x 714.42 um:
+The routed block of revision 1.3, the newest release, 3,191.04 x 714.42 um:
 SRAM rows along the north and south edges (weight macros at the ends, feed
-macros beside the centre channels), the logic band between them. The layout
-of release 1.0 is in its release record.
+macros beside the centre channels), the logic band between them. The
+layouts of the earlier releases are in their records.
 
-**Status: signed off, revision 1.2, a new implementation of the 1.1
-function with a designed clock tree.** In a clone with an empty build
-folder, `make signoff THREADS=8` rebuilt release 1.0 and revision 1.1 and
-printed `SIGNOFF PASS chukar_bfn: 31 passed` and `SIGNOFF PASS
-chukar_bfn_eco: 32 passed`; revision 1.2 was then built in the same clone at
-the final scripts, and both `make r1-2-signoff` and `signoff run
-signoff/chukar_bfn_r1_2.toml --release` printed `SIGNOFF PASS
-chukar_bfn_r1_2: 32 passed` (`runs/release_1_2.rst` gives the commits and
-commands). Revision 1.2 keeps the outline, ports, pins and
-pin order of 1.0, so its LEF drops into the place of 1.1. Its tree is built
-by its own script from the floorplan (specification, section 7.2): a feeder
-from the west pin to the band centre, equal-arm trunks for the free
-registers and for each clock gate whose registers span the band, and column
-trees of fanout 8 at most, with the SRAM clock pins leading the registers by
-tap position. Clock power fell from 12.7 to 7.6 mW, total power from 66.0 to
-61.0 mW, and the mean register clock arrival at slow from 2.91 to 2.09 ns,
-so the chip must rebalance (integration notes, section 11). The two
-registers that 1.1 built from spare flip-flops are scan flip-flops again.
-`make signoff` builds and signs off all three configurations in turn:
-`chukar_bfn` (1.0), `chukar_bfn_eco` (1.1) and `chukar_bfn_r1_2` (1.2). The
-run record of 1.2 is `runs/r1_2.rst`; the release records are
-`runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release.rst`.
+**Status: signed off and released, revision 1.2 at 137.5 MHz and revision
+1.3, its 150 MHz grade.** Both carry the 1.1 function in the outline, ports,
+pins and pin order of 1.0, so the LEF of either drops into the place of
+1.1. One uninterrupted `make signoff THREADS=8` in a clean clone of commit
+722f201 with an empty build folder built and signed off every level in
+turn and printed `SIGNOFF PASS` for `chukar_bfn` (1.0, 31 passed),
+`chukar_bfn_eco` (1.1, 32 passed), `chukar_bfn_r1_2` (1.2, 32 passed) and
+`chukar_bfn_r1_3` (1.3, 32 passed), with every GDS view equal to its
+release record byte for byte. `signoff run signoff/chukar_bfn_r1_3.toml
+--release` on that build printed `SIGNOFF PASS chukar_bfn_r1_3: 32
+passed` (`runs/release_1_3.rst`).
 
-**Revision 1.3, the 150 MHz grade, passes sign-off on its build but is not
-released.** It runs the 1.1 function at 6.666 ns behind the outline, pins
-and tree of 1.2, from the same netlist, with setup repair at placement
-added to the shared flow (specification, section 7.3; `runs/r1_3.rst`).
-`make r1-3-signoff` on the build of commit 59345da passed every check but
-the committed views and the recorded figures, which were then committed;
-the renewed `signoff run signoff/chukar_bfn_r1_3.toml --record` on the same
-build printed `SIGNOFF PASS chukar_bfn_r1_3: 31 passed`. A clean clone
-rebuilt 1.3 byte for byte, and `--release` on it printed `SIGNOFF PASS
-chukar_bfn_r1_3: 32 passed` (`runs/r1_3.rst`, section 3). Setup at slow is +0.073 ns,
-power 66.87 mW and clock power 8.31 mW. Its release record, one
-uninterrupted `make signoff` on a clean clone of the final commit followed
-by a `--release` run, has not been made, so 1.2 stays the current release.
-The LEF of 1.3 drops into the place of 1.2 (integration notes, section 12).
+Revision 1.2 is a new implementation of the 1.1 function with a designed
+clock tree, built by its own script from the floorplan (specification,
+section 7.2): a feeder from the west pin to the band centre, equal-arm
+trunks for the free registers and for each clock gate whose registers span
+the band, and column trees of fanout 8 at most, with the SRAM clock pins
+leading the registers by tap position. Clock power fell from 12.7 to
+7.6 mW, total power from 66.0 to 61.0 mW, and the mean register clock
+arrival at slow from 2.91 to 2.09 ns, so the chip must rebalance
+(integration notes, section 11). The two registers that 1.1 built from
+spare flip-flops are scan flip-flops again.
+
+Revision 1.3 runs the same netlist at 6.666 ns behind the tree of 1.2, with
+setup repair at placement and larger repair margins added to the shared
+flow (specification, section 7.3; `runs/r1_3.rst`). Setup at slow is
++0.073 ns, power 66.87 mW and clock power 8.31 mW. Its LEF drops into the
+place of 1.2. The integration notes (section 12) give its timing model
+changes and its power at 150 MHz and at 137.5 MHz; sign-off judged it at
+150 MHz only.
+
+The run records are `runs/r1_2.rst` and `runs/r1_3.rst`; the release
+records are `runs/release_1_3.rst`, `runs/release_1_2.rst`,
+`runs/release_1_1.rst` and `runs/release.rst`.
 
 ## Targets and results
 
@@ -87,8 +84,9 @@ for 1.1 and `6_3_eco` for 1.2.
 | Functional setup at slow against 1.1 (1.2) | >= +0.108 ns | | +0.108 ns | +0.128 ns | met |
 | Spare flip-flops scanned (1.2) | both registers in chains | | not scanned | both scanned, 3,012 in 8 chains | met |
 
-Revision 1.3 has targets of its own at 6.666 ns, from the sign-off of the
-build of commit 59345da against 1.2's sign-off at 7.27 ns.
+Revision 1.3 has targets of its own at 6.666 ns. Its figures come from the
+release run of the clean build of commit 722f201, equal to those of the
+build of commit 59345da, against 1.2's sign-off at 7.27 ns.
 
 | Target of 1.3 | Specification | Revision 1.2 at 7.27 ns | Revision 1.3 at 6.666 ns | Status |
 |---|---|---|---|---|
@@ -102,15 +100,14 @@ build of commit 59345da against 1.2's sign-off at 7.27 ns.
 | Placed cells | <= 62,000 | 30,601 | 31,022 | met |
 | Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
 | DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
-| Release record from one uninterrupted `make signoff` | at the final commit | made | not made | open |
+| Release record from one uninterrupted `make signoff` | at the final commit | pieced from runs at four commits | made at 722f201 | met |
 
 The arrival figures of 1.2 come from `scripts/integration_figures.tcl` on
 the views of `6_3_eco`, and `make r1-2-clock-figures` writes them with the
 tree's power by part, cells by level and wire by layer into
 `runs/r1_2_clock_figures.txt`. The flow's slack agrees with sign-off's on
 the same database; the table per database, mode and corner for 1.0 is in
-`runs/flow_vs_signoff.rst`. Nothing is pending in `signoff/`; the open
-item of 1.3 is its release record.
+`runs/flow_vs_signoff.rst`. Nothing is pending in `signoff/`.
 
 ## Hand-off views
 
