@@ -29,7 +29,9 @@ folder of its own::
 The release run ended at 06:02 UTC. The commits after 722f201 add this
 record and change documents only: the README, the run table, the run record
 and integration notes of 1.3 (the cause of three hold cells, found on the
-main build), and no input of any stage.
+main build), and no input of any stage. After the clone was updated to
+the final record commit, ``make -n`` of the four view targets (``views``,
+``eco-views``, ``r1-2-views``, ``r1-3-views``) listed no stage to run.
 
 2. Verdicts
 ===========
