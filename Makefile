@@ -20,6 +20,14 @@ FLOW_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 STAGE_WRAPPER ?=
 STAGE_INPUTS  ?=
 PLACE_AFTER   ?=
+
+# A level that keeps the netlist of another synthesizes it as that level did,
+# without its own wrapper and inputs.
+SYNTH_WRAPPER ?= $(STAGE_WRAPPER)
+SYNTH_INPUTS  ?= $(STAGE_INPUTS)
+
+# Files that only a level's floorplan step reads
+FLOORPLAN_INPUTS ?=
 stage     = $(if $(STAGE_WRAPPER),STAGE_SCRIPT=$(1) STAGE_AFTER=$(2) $(OPENROAD) $(STAGE_WRAPPER),$(OPENROAD) $(1))
 
 # The database that sign-off reads and the views describe
@@ -74,14 +82,14 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 
-$(eval $(call stamp,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS) $(STAGE_INPUTS)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS) $(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(FLOW_KIT) $(STAGE_INPUTS) $(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/scan_enable.tcl flow/wire_rc.tcl flow/settings.tcl \
                           constraints/func.sdc constraints/shift.sdc $(FLOW_KIT) $(STAGE_INPUTS) $(PLACE_AFTER)))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) RTL_FILES="$(RTL_FILES)" $(if $(STAGE_WRAPPER),STAGE_SCRIPT=flow/synth.tcl yosys -c $(STAGE_WRAPPER),yosys -c flow/synth.tcl) \
+	$(FLOW_ENV) RTL_FILES="$(RTL_FILES)" $(if $(SYNTH_WRAPPER),STAGE_SCRIPT=flow/synth.tcl yosys -c $(SYNTH_WRAPPER),yosys -c flow/synth.tcl) \
 	    > $(BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.rpt | head -4
 
@@ -150,7 +158,9 @@ scan-check: $(BUILD)/3_place.odb
 # The landing checks, each run even when an earlier one fails
 CI_STEPS = model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case \
            check-outline-case \
-           scan-check signoff-early eco-model-test eco-function r1-2-function r1-3-function tools tools-case
+           scan-check signoff-early eco-model-test eco-function r1-2-function r1-3-function \
+           r1-4-check-floorplan r1-4-check-floorplan-case r1-4-check-pins r1-4-check-pins-case r1-4-signoff-early \
+           r1-4-function tools tools-case
 
 ci:
 	@passed=0; failed=0; \
@@ -167,6 +177,7 @@ include flow/views.mk
 include eco/eco.mk
 include flow/r1_2.mk
 include flow/r1_3.mk
+include flow/r1_4.mk
 
 # ============================================================================
 # Flow against sign-off
@@ -211,7 +222,8 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 # The whole build from a clean checkout with its views, the project's own
 # checks on the final database and the views, then the sign-off command.
 # Release 1.0, then revision 1.1 by its ECO on the 1.0 database, then
-# revision 1.2 from the patched RTL and revision 1.3, the 150 MHz grade.
+# revision 1.2 from the patched RTL, revision 1.3, the 150 MHz grade, and
+# revision 1.4 in the lower outline.
 # Every tool is checked before the first stage.
 signoff: tools
 	$(MAKE) --no-print-directory views
@@ -221,6 +233,7 @@ signoff: tools
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory r1-2-signoff
 	$(MAKE) --no-print-directory r1-3-signoff
+	$(MAKE) --no-print-directory r1-4-signoff
 
 # ============================================================================
 # Tools

@@ -187,3 +187,32 @@ No.   Severity   Failing case                                    Fix            
 30    minor      A power target of 70.0 mW broke the stated      The target is 69.8 mW, 5 % above 1.2 scaled   sign-off ``power_mw`` goal of
                  5 % energy cap.                                 to 150 MHz.                                   ``chukar_bfn_r1_3``
 ====  =========  ==============================================  ============================================  ==================================
+
+5. Review of revision 1.4
+=========================
+
+The plan of revision 1.4, the 1.2 netlist in an outline 83.16 um lower, was
+reviewed by reading. The review recomputed the area, utilization, row,
+band, pin-window and channel figures, which hold, and found no serious
+fault. Table 5 gives its four findings, each fixed in the plan (Chukar-BFN
+Specification, section 7.4). They continue the numbering of Table 4.
+
+Table 5. Findings of the revision 1.4 review.
+
+====  =========  ==============================================  ============================================  ==================================
+No.   Severity   Failing case                                    Fix                                           Covered by
+====  =========  ==============================================  ============================================  ==================================
+31    moderate   Padding the lane cells or lowering the density  No padding on the multipliers, the output     slack of both classes at
+                 at the centre lengthens the wires of the lane   unit at the normal density, and the lanes     placement, tree and sign-off in
+                 partial products and of ``beam_out_ready``,     moved whole.                                  the run record of 1.4, and the
+                 the thinnest margins.                                                                         setup goal of ``chukar_bfn_r1_4``
+32    minor      The VSS strap at 675 um falls off the lower     The strap set of 1.4 is stated (VDD n = 0 to  sign-off ``ir`` check with the 1.4
+                 die, so the drop figure's feed points change.   6, VSS n = 0 to 5).                           strap set, and the 1.4 section of
+                                                                                                               the integration notes
+33    minor      The die was given as 2,014,356 um2; it is       Corrected.                                    sign-off ``die_area_um2`` goal
+                 2,014,376 um2.
+34    minor      The column trees reach about 42 um less         Stated, and the feeder's slew and the         tree-stage report and the 1.4
+                 towards each row, not 83 um, and the feeder     insertion delay are read again.               insertion delay table of the
+                 loses a repeater, so the insertion delay                                                      integration notes
+                 changes.
+====  =========  ==============================================  ============================================  ==================================

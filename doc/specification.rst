@@ -1031,6 +1031,221 @@ the build of commit 59345da, on a lane partial product. Levers 3 to 9 were
 not needed. No skew is scheduled, the tree is that of 1.2, and the RTL is
 that of 1.1.
 
+7.4 Revision 1.4
+----------------
+
+Revision 1.4 is the 1.1 function at 137.5 MHz in a strip of the same
+length and 83.16 um lower, for a chip that needs the rows between the
+channelizer and the beam router closer together. The RTL of 1.1 and its
+testbench are kept, and synthesis is that of 1.2 with the same script and
+settings, so the netlist of 1.4 is the 1.2 netlist and equivalence and the
+bench carry over. The clock, the scan shift, the eight chains, the two scan
+flip-flops that 1.2 regained and the spare groups stay, and the spare groups
+are placed by the same query in the lower band. Every port keeps its edge,
+layer and order. The feed and beam pins keep their x positions and widths,
+so that the channelizer and the beam router connect unchanged, and the
+north pins move down with the edge.
+
+Area and outline
+   Table 22 sizes the core from the 1.2 netlist. At 60 % starting
+   utilization and the length of 1.0 the core needs 1,192,300 / 0.60 /
+   3,181.44 = 624.6 um of height, and 165 rows of 3.78 um give 623.70 um.
+   A netlist above 60.5 % stops the floorplan stage.
+
+Table 22. Area of revision 1.4.
+
+====================================  ===================================  ==============
+Item                                  Arithmetic                           Area (um2)
+====================================  ===================================  ==============
+Standard cells after scan, 1.2        measured at the 1.2 floorplan        434,469
+Macros                                as Table 9                           757,789
+Total                                                                      1,192,258
+Core, 165 rows at the 1.0 length      3,181.44 x 623.70 um                 1,984,264
+Starting utilization                  1,192,258 / 1,984,264                60.09 %
+Die, margins of 1.0                   3,191.04 x 631.26 um                 2,014,376
+====================================  ===================================  ==============
+
+The die is 11.6 % smaller than that of 1.0 (2,279,741 um2) and 24 um2
+under the die-area limit of 2,014,400 um2. The core aspect ratio is 5.10.
+
+Table 23 gives the outline as measured at the floorplan checkpoint of the
+first 1.4 run.
+
+Table 23. Outline of revision 1.4 at the first floorplan.
+
+====================================  ==============================
+Item                                  Measured
+====================================  ==============================
+Standard cells after scan             434,469.0 um2
+Macros                                757,788.6 um2
+Starting utilization                  60.09 %
+Core                                  3,181.44 x 623.70 um, 1,984,264 um2
+Die                                   3,191.04 x 631.26 um, 2,014,376 um2
+Aspect ratio of the core              5.10
+Channels                              206.82 um, north and south
+Free rows outside the macro keep-outs 1,187,329 um2 (1.0: 1,451,897 um2)
+Standard cells over the free rows     36.6 % (1.0 and 1.2: 29.9 %)
+====================================  ==============================
+
+Macro rows
+   The macros keep the x positions of 1.0 and stay flush with the north
+   and south core edges, so the channels keep their 206.82 um. The band
+   between the rows falls from 432.92 to 349.76 um at the feed macros and
+   from 469.30 to 386.14 um at the weight macros.
+
+Density
+   Outside the macros the standard cells rise from 29.9 % to 36.6 % of the
+   free rows on average. The 1.0 placement peaked at 53 % in the centre
+   column of sixteen (the first placement's run record), so the same
+   placement would peak near 66 % in the lower band, while the 400 um at
+   each end of the strip held little. Logic is therefore moved outward
+   rather than packed at the centre: lanes 0 and 1 further west, lanes 2
+   and 3 further east, the weight capture and delay registers near their
+   macros, and the crossbar, tree and accumulator at the centre. The lane
+   multipliers get no cell padding, and the output unit keeps the normal
+   density, because the lane partial products (+0.128 ns in 1.2, 107
+   endpoints) and ``beam_out_ready`` (+0.204 ns, about 45 enables at the
+   south channel) are the thinnest margins and spreading their cells
+   lengthens their wires. The global placer's density cap of 0.50 is kept,
+   so the placer itself spreads the centre outward. Regions for the lanes
+   and partial blockages between the lanes and the tree are tried where
+   the density map and the class slacks at placement show the centre still
+   too full or a lane stretched. The route adjustments of 1.0 are kept
+   unless the global-route congestion of the new band shows a layer near
+   its capacity.
+
+Pins
+   The pins are set from the release 1.0 abstract. North and south pins
+   keep their x and width to the database unit. The west pins must lie in
+   the new band, between 122.56 and 501.14 um above the core's south edge.
+   They keep their order: ``clk`` and ``scan_in[*]``, which sat at the north
+   end of the 1.0 band, keep their distance to its north end (83.16 um
+   lower), and the others keep their distance to the band's centre line
+   (41.58 um lower). A script of the project's own holds the north and south
+   x positions and the west order to the 1.0 abstract.
+
+Power grid
+   The TopMetal1 stripes keep the pitch and offset of 1.0 and the Metal5
+   straps over the SRAM rows are as in 1.0. Of the chip's TopMetal2 straps
+   (section 8) the VSS strap at 675 um is off the lower die. Revision 1.4
+   is fed by VDD straps at y = 25 + 100 n um (n = 0 to 6) and VSS straps at
+   y = 75 + 100 n um (n = 0 to 5), which leaves 52.5 um of core north of
+   the last VSS strap against 35.6 um in 1.0. Sign-off judges the static
+   drop with this strap set.
+
+Clock
+   The 1.2 tree script runs unchanged on the new floorplan. The taps stay
+   on the band's centre line, so each column tree reaches about 42 um less
+   towards each row. The feeder from the west pin becomes at most 1,776 um
+   (1,817 um in 1.2), where the script's spacing of 900 um places one
+   repeater ahead of the feeder's end instead of two, so its slew is read
+   at the tree stage and the insertion delay is reported again. The SRAM
+   clock advance over the mean register arrival must stay within 0.70 to
+   0.80 ns at slow at both rows.
+
+The flow of 1.4 runs the shared stage scripts of release 1.0 under a wrapper
+of the level's own, as 1.3 does. After each shared settings file the
+wrapper reads the settings of 1.4 and prints a line in the stage's log
+saying so, and after the shared floorplan stage it runs a floorplan step of
+the level's own, which sets the pins from the 1.0 abstract and writes the
+checkpoint again. The shared scripts and settings are inputs of every
+released level, whose stamps and byte-for-byte rebuilds depend on their
+content, so they are left as they are rather than changed to read a
+level's settings by name. Synthesis runs without the wrapper, exactly as
+for 1.2, and the flow checks that its netlist equals that of 1.2.
+
+Table 24 gives the paths whose length depends on the band height or on the
+lane positions, with their 1.2 slack at sign-off and the change expected in
+1.4.
+
+Table 24. Path classes of revision 1.2 that depend on the band height or
+the lane positions, ``func`` mode, slow corner (hold at fast).
+
+================  ==================================  ===============  ====  ========  ===============  ========================================
+Class             Start to end                        1.2 slack        Ends  Length    Expected in 1.4  Cause of the change
+================  ==================================  ===============  ====  ========  ===============  ========================================
+Gather            ``bank_sample`` to the lanes'       +2.890 ns        96    1,615 um  -0.11 ns         Lanes move away from the feed banks
+                  ``sample_*_held``
+Gather select     ``select_stage4`` to                +3.123 ns        96    1,068 um  -0.12 ns         Select registers stay at the centre
+                  ``sample_*_held``
+Weight words      ``delay3_weight_*`` to the lanes'   +5.498 ns        96    1,067 um  -0.03 ns         Delay registers stay by their macros
+                  ``weight_*_held``
+Lanes to tree     ``partial_*`` to ``term``           +1.510 ns        200   801 um    -0.13 ns         Product registers stay by the tree
+Tree              ``term`` to ``addend``              +0.448 ns        54    854 um    +0.00 ns         Both at the centre
+Accumulator       ``addend`` to ``accumulator``,      +0.950 ns,       64    260 um    +0.02 ns         Both at the centre, lower band
+                  and the loop                        +0.909 ns
+Feed address      ``stage2_bank`` to feed ``B_ADDR``  +0.335 ns, hold  18    974 um    +0.03 ns, hold   North row 83 um closer
+                  and ``B_MEN``, north row            +0.239 ns                        -0.02 ns
+Feed address      the same, south row                 +0.392 ns, hold  18    959 um    +0.03 ns         Band compressed
+                                                      +0.106 ns
+Feed write        write registers to ``A_*``, both    +4.008 ns, hold  132   1,142 um  +0.02 to         Band compressed
+                  rows                                +0.085 ns                        +0.04 ns
+Weight SRAM in    sequencer and ``weight_word`` to    +2.056 ns, hold  300   845 um    +0.00 ns         Ends unchanged in x
+                  ``A_*``, both rows                  +0.052 ns
+SRAM read         ``DOUT`` to the capture             +1.697 ns        350   19 um     +0.00 ns         Capture registers beside the pins
+                  registers, both rows
+Feed ports        ``feed_in_*`` to the input          +2.590 ns, hold  70    363 um    +0.01 ns         Pins move down with the edge
+                  registers                           +0.065 ns
+Beam ports        output registers to                 +3.219 ns, hold  41    301 um    +0.02 ns         South pins stay
+                  ``beam_out_*``                      +0.193 ns
+Lane products     ``sample_*_held``, ``weight_*_      +0.128 ns        384   439 um    +0.01 ns         Lanes move whole; spreading their cells
+                  held`` to ``partial_*``                                                               would lengthen these paths
+Beam ready        ``beam_out_ready`` to the output    +0.204 ns, hold  57    166 um    +0.00 ns         Output unit keeps its density at the
+                  register enables                    +0.122 ns                                         south channel
+================  ==================================  ===============  ====  ========  ===============  ========================================
+
+The figures come from ``make r1-4-census``, which times the final 1.2
+database with its views' SPEF as sign-off does (worst setup +0.1277 ns and
+hold +0.0504 ns, equal to the 1.2 sign-off) and groups the endpoints by
+register name. The length is the distance from start to end of each
+class's worst path. The expected change moves each lane outward so that it
+keeps its 1.2 density in the lower band (lanes 0 to 3 by -213, -122, +46
+and +203 um), moves the north row and pins 83.16 um south and compresses
+the band, at 0.65 ns per mm of added length, which is the slope of driver
+and net delay over length on the 1,643 nets of 100 to 800 um on these
+paths. It is an estimate: the flow sized the drivers by length, so within
+a class delay tracks length loosely. The classes that the lane move
+lengthens keep at least +1.38 ns. The thinnest classes, the lane products
+(worst in lane 2, whose products sit in the densest column) and
+``beam_out_ready``, hardly depend on the outline, and their risk is the
+spreading of their own cells. Hold at fast depends on the SRAM clock
+advance more than on any wire that changes.
+
+Each idea is judged at placement (density map by column, global-route
+congestion and the slack at slow on the flow's estimate, with the lane and
+``beam_out_ready`` classes against +0.05 ns plus the estimate's known offset
+to extraction) and again at the tree stage. A database is routed only with
+no global-route overflow and timing after the tree within about 0.1 ns of
+zero at slow.
+
+Table 25 gives the targets of 1.4 beside the 1.2 figures from the sign-off
+of the build of commit 33c8922.
+
+Table 25. Targets of revision 1.4.
+
+==============================================  ===============================  ================================
+Figure                                          Revision 1.4                     Revision 1.2
+==============================================  ===============================  ================================
+Setup and hold slack with 5 % OCV, both modes,  at least 0 ns                    setup +0.128 ns, hold +0.050 ns
+three corners, ports at their budgets
+Functional setup slack, slow                    at least +0.05 ns                +0.128 ns
+Die area                                        at most 2,014,400 um2            2,279,743 um2
+Starting utilization                            60.0 % within 0.5                53.02 %
+Total power at the workload, typical            at most 62.0 mW                  60.99 mW
+Clock network power at the workload, typical    at most 8.0 mW                   7.58 mW
+Mean register clock arrival, slow, buf_4 drive  at most 2.3 ns                   2.086 ns
+Latest minus earliest register arrival, slow    at most 0.40 ns                  0.385 ns
+Static drop per rail                            at most 3 %                      0.095 %
+Sustained groups per cycle                      at least 0.97                    1.000
+Placed cells                                    at most 62,000                   30,601
+Slew, capacitance and fanout violations         none                             none
+==============================================  ===============================  ================================
+
+The arrival figures are measured on the extracted block by the project's
+script, as for 1.2. A target that three different attempts miss stays open
+with its best figure and its cause, and 1.4 is then not released.
+
+
 8. Integration notes
 ====================
 

@@ -14,6 +14,11 @@ set channel_floor        80.0
 set signal_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set chain_count           8
 
+# A level with an outline of its own names its targets
+if {[info exists ::env(FLOORPLAN_TARGETS)]} {
+    source $::env(FLOORPLAN_TARGETS)
+}
+
 set failures 0
 proc verdict {ok message} {
     if {$ok} {
@@ -187,6 +192,11 @@ proc pin_side {bterm} {
     return inside
 }
 
+# West pins within the band between the weight macros' keep-outs
+set weight_height [[[ord::get_db] findMaster $weight_master] getHeight]
+set west_ly [expr {[$core yMin] + $weight_height + $halo_y}]
+set west_uy [expr {[$core yMax] - $weight_height - $halo_y}]
+
 set pin_count 0
 set unplaceable {}
 foreach bterm [$block getBTerms] {
@@ -213,6 +223,9 @@ foreach bterm [$block getBTerms] {
         set want_layer Metal3
     }
     set ok [expr {$side eq $want_side && $layer eq $want_layer}]
+    if {$ok && $want_side eq "west"} {
+        set ok [expr {[$shape yMin] >= $west_ly && [$shape yMax] <= $west_uy}]
+    }
     if {$ok && $want_side in {north south}} {
         if {![info exists channel_x($want_side)]} {
             lappend unplaceable $name
@@ -222,13 +235,13 @@ foreach bterm [$block getBTerms] {
         set ok [expr {[$shape xMin] >= $channel_lx && [$shape xMax] <= $channel_ux}]
     }
     if {!$ok} {
-        verdict 0 "pin $name on $side $layer, wanted $want_side $want_layer[expr {$want_side ne "west" ? " within the channel" : ""}]"
+        verdict 0 "pin $name on $side $layer, wanted $want_side $want_layer[expr {$want_side ne "west" ? " within the channel" : " within the band"}]"
     }
 }
 if {[llength $unplaceable]} {
     verdict 0 "[llength $unplaceable] pins face a macro row without a channel"
 }
-verdict 1 "$pin_count signal pins checked for side, layer and channel"
+verdict 1 "$pin_count signal pins checked for side, layer, channel and band"
 
 # ============================================================================
 # Layers
