@@ -66,7 +66,7 @@ r1-4-maps: r1-4-place
 # The floorplan check with the outline's own targets, and the pins against
 # the release 1.0 abstract
 R14_CHECK_ENV = BUILD_DIR=$(R14) THREADS=$(THREADS) SETTINGS=flow/r1_4/check_settings.tcl \
-                FLOORPLAN_TARGETS=flow/r1_4/check_settings.tcl
+                FLOORPLAN_TARGETS=flow/r1_4/check_targets.tcl
 
 r1-4-check-floorplan: r1-4-place
 	$(R14_CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -89,7 +89,7 @@ r1-4-check-pins-case: r1-4-place
 # The check must refuse the 1.0 settings against the outline's targets.
 r1-4-check-floorplan-case: r1-4-place
 	@mkdir -p $(R14)/logs
-	! BUILD_DIR=$(R14) THREADS=$(THREADS) SETTINGS=flow/settings.tcl FLOORPLAN_TARGETS=flow/r1_4/check_settings.tcl \
+	! BUILD_DIR=$(R14) THREADS=$(THREADS) SETTINGS=flow/settings.tcl FLOORPLAN_TARGETS=flow/r1_4/check_targets.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(R14)/logs/check_floorplan_case.log 2>&1
 	grep "^FAIL  settings: starting utilization 53.0 % is the target 60.0 %" $(R14)/logs/check_floorplan_case.log
 
