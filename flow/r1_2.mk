@@ -19,13 +19,12 @@ R12_CONFIG := signoff/$(DESIGN)_r1_2.toml
 # After the two ECO rounds of release 1.0, a closing round of its own
 # repairs setup to a margin on the extraction of 6_2_eco.
 $(foreach corner,slow fast,$(eval $(call extract_rule,6_2_eco,$(corner))))
-CLOSE_SCRIPT ?= flow/r1_2/eco.tcl
-$(eval $(call stamp,eco-close,$(CLOSE_SCRIPT) flow/r1_2/clock_settings.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,eco-close,flow/r1_2/eco.tcl flow/r1_2/clock_settings.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 
 $(BUILD)/$(R12_FINAL).odb: $(BUILD)/extract/6_2_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_2_eco/$(DESIGN)_fast.spef \
                            $(STAMPS)/eco-close.sha256
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) ECO_SOURCE=6_2_eco ECO_TARGET=$(R12_FINAL) $(call stage,$(CLOSE_SCRIPT)) 2>&1 | tee $(BUILD)/logs/$(R12_FINAL).log
+	$(FLOW_ENV) ECO_SOURCE=6_2_eco ECO_TARGET=$(R12_FINAL) $(call stage,flow/r1_2/eco.tcl) 2>&1 | tee $(BUILD)/logs/$(R12_FINAL).log
 
 # The stage rules of release 1.0 in a second make, with the patched copy as
 # the RTL and the tree of revision 1.2. Every other stage script and setting

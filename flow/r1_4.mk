@@ -2,9 +2,8 @@
 # r1_4.mk : revision 1.4, the 1.2 netlist in a shorter outline
 # ----------------------------------------------------------------------------
 # Included by the Makefile after r1_3.mk. The stage rules of release 1.0 run
-# in a second make under the level's wrapper, with the tree of revision 1.2
-# and a closing ECO round of its own. Synthesis is that of 1.2, without the
-# wrapper.
+# in a second make under the level's wrapper, with the tree and the closing
+# ECO round of revision 1.2. Synthesis is that of 1.2, without the wrapper.
 
 R14        ?= build/r1_4
 R14_RTL    := $(R12_RTL)
@@ -12,7 +11,7 @@ R14_FINAL  := 6_3_eco
 R14_INPUTS := flow/r1_4/level.tcl flow/r1_4/settings.tcl
 R14_FLOORPLAN_INPUTS := flow/r1_4/floorplan.tcl views/chukar_bfn.lef
 R14_MAKE    = $(MAKE) --no-print-directory BUILD=$(R14) RTL_FILES="$(R14_RTL)" FINAL=$(R14_FINAL) \
-                  CTS_SCRIPT=flow/r1_2/cts.tcl CTS_SETTINGS=flow/r1_2/clock_settings.tcl CLOSE_SCRIPT=flow/r1_4/eco.tcl \
+                  CTS_SCRIPT=flow/r1_2/cts.tcl CTS_SETTINGS=flow/r1_2/clock_settings.tcl \
                   STAGE_WRAPPER=flow/r1_4/level.tcl STAGE_INPUTS="$(R14_INPUTS)" \
                   FLOORPLAN_INPUTS="$(R14_FLOORPLAN_INPUTS)" SYNTH_WRAPPER= SYNTH_INPUTS=
 R14_CONFIG := signoff/$(DESIGN)_r1_4.toml
@@ -20,7 +19,7 @@ R14_SIGNOFF := build/signoff/$(DESIGN)_r1_4
 
 .PHONY: r1-4-synth r1-4-floorplan r1-4-place r1-4-cts r1-4-route r1-4-final r1-4-views r1-4-views-commit \
         r1-4-maps r1-4-check-floorplan r1-4-check-pins r1-4-check-pins-case r1-4-check-floorplan-case \
-        r1-4-power-sources r1-4-signoff-early r1-4-function r1-4-signoff r1-4-figures r1-4-pictures r1-4-census
+        r1-4-power-sources r1-4-signoff-early r1-4-function r1-4-signoff r1-4-figures r1-4-pictures r1-4-census r1-4-map-pictures
 
 # ============================================================================
 # Stages
@@ -58,7 +57,14 @@ r1-4-views-commit: r1-4-views
 # their pictures
 r1-4-maps: r1-4-place
 	@mkdir -p $(R14)/maps $(R14)/logs
-	BUILD_DIR=$(R14) THREADS=$(THREADS) $(OPENROAD) scripts/placement_maps.tcl 2>&1 | tee $(R14)/logs/maps.log
+	BUILD_DIR=$(R14) THREADS=$(THREADS) LEVEL_SETTINGS=flow/r1_4/settings.tcl \
+	    $(OPENROAD) scripts/placement_maps.tcl 2>&1 | tee $(R14)/logs/maps.log
+
+# The pictures of the run record, in 64 colours (ImageMagick)
+r1-4-map-pictures: r1-4-maps
+	for map in density congestion; do \
+	    convert $(R14)/maps/$$map.png -colors 64 -strip doc/images/$(DESIGN)_r1_4_$$map.png || exit 1; \
+	done
 
 # ============================================================================
 # Checks
