@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 # Included by the Makefile after r1_3.mk. The stage rules of release 1.0 run
 # in a second make under the level's wrapper, with the tree and the closing
-# ECO round of revision 1.2. Synthesis is that of 1.2, without the wrapper.
+# ECO round of revision 1.2, the round run twice. Synthesis is that of 1.2,
+# without the wrapper.
 
 R14        ?= build/r1_4
 R14_RTL    := $(R12_RTL)
-R14_FINAL  := 6_3_eco
+R14_FINAL  := 6_4_eco
 R14_INPUTS := flow/r1_4/level.tcl flow/r1_4/settings.tcl
 R14_FLOORPLAN_INPUTS := flow/r1_4/floorplan.tcl views/chukar_bfn.lef
 R14_MAKE    = $(MAKE) --no-print-directory BUILD=$(R14) RTL_FILES="$(R14_RTL)" FINAL=$(R14_FINAL) \
@@ -24,6 +25,19 @@ R14_SIGNOFF := build/signoff/$(DESIGN)_r1_4
 # ============================================================================
 # Stages
 # ============================================================================
+# The closing round of 1.2 runs once more on the extraction of its own
+# result. Its repair estimates the nets that it changes from incremental
+# global routes, which read them short, so one round on 6_2_eco leaves a
+# few lane endpoints short of its margin.
+ifeq ($(BUILD),$(R14))
+$(foreach corner,slow fast,$(eval $(call extract_rule,6_3_eco,$(corner))))
+
+$(BUILD)/6_4_eco.odb: $(BUILD)/extract/6_3_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_3_eco/$(DESIGN)_fast.spef \
+                      $(STAMPS)/eco-close.sha256
+	@mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) ECO_SOURCE=6_3_eco ECO_TARGET=6_4_eco $(call stage,flow/r1_2/eco.tcl) 2>&1 | tee $(BUILD)/logs/6_4_eco.log
+endif
+
 r1-4-synth: $(ECO)/copy.done
 	$(R14_MAKE) synth
 	cmp $(R14)/1_synth.v $(R12)/1_synth.v
@@ -77,16 +91,13 @@ R14_CHECK_ENV = BUILD_DIR=$(R14) THREADS=$(THREADS) SETTINGS=flow/r1_4/check_set
 r1-4-check-floorplan: r1-4-place
 	$(R14_CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
-$(R14)/3_place.def: $(R14)/3_place.odb
-	printf 'read_db $<\nwrite_def $@\n' | openroad -no_init -no_splash -exit -threads 2
-
 r1-4-check-pins: r1-4-place
-	$(MAKE) --no-print-directory $(R14)/3_place.def
+	$(R14_MAKE) $(R14)/3_place.def
 	$(PYTHON) scripts/check_pins.py --reference views/chukar_bfn.lef --layout $(R14)/3_place.def
 
 # A feed pin one track off its 1.0 place must be refused.
 r1-4-check-pins-case: r1-4-place
-	$(MAKE) --no-print-directory $(R14)/3_place.def
+	$(R14_MAKE) $(R14)/3_place.def
 	@mkdir -p $(R14)/logs
 	! $(PYTHON) scripts/check_pins.py --reference views/chukar_bfn.lef --layout $(R14)/3_place.def \
 	    --case tests/cases/pins_moved.txt > $(R14)/logs/check_pins_case.log 2>&1

@@ -85,3 +85,22 @@ chukar_bfn_r1_3,setup_slack_ns,0.07288
 chukar_bfn_r1_3,synth_cells,30432
 chukar_bfn_r1_3,timed_endpoints,16518
 chukar_bfn_r1_3,wire_length_um,1.79582e+06
+chukar_bfn_r1_4,bench_cycles,3895
+chukar_bfn_r1_4,bench_groups_per_cycle,1
+chukar_bfn_r1_4,bench_status_beat4_wrong,0
+chukar_bfn_r1_4,bench_status_packets,2
+chukar_bfn_r1_4,bench_window_end_ns,25830.3
+chukar_bfn_r1_4,bench_window_start_ns,6986.5
+chukar_bfn_r1_4,cell_area_um2,450038
+chukar_bfn_r1_4,core_area_um2,1.98426e+06
+chukar_bfn_r1_4,die_area_um2,2.01438e+06
+chukar_bfn_r1_4,excepted_endpoints,6
+chukar_bfn_r1_4,exceptions,6
+chukar_bfn_r1_4,hold_slack_ns,0.050826
+chukar_bfn_r1_4,max_delays_ns,2
+chukar_bfn_r1_4,period_ns,7.27
+chukar_bfn_r1_4,power_mw,61.7429
+chukar_bfn_r1_4,setup_slack_ns,0.115465
+chukar_bfn_r1_4,synth_cells,30432
+chukar_bfn_r1_4,timed_endpoints,16518
+chukar_bfn_r1_4,wire_length_um,1.82217e+06

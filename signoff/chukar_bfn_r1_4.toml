@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/r1_4/1_synth.v"
-odb   = "build/r1_4/6_3_eco.odb"
-gds   = "build/r1_4/6_3_eco.gds"
+odb   = "build/r1_4/6_4_eco.odb"
+gds   = "build/r1_4/6_4_eco.gds"
 
 # The neighbours keep their connections to release 1.0: the same ports in
 # the same order on each edge. The outline is lower, so the north pins move
