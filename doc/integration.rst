@@ -800,3 +800,130 @@ With the activity of every scan flip-flop output set to 0.5 instead, the
 two read 88.1 and 88.6 mW. The shift figures are therefore estimates on the
 high side for sizing the test supply, not measurements. No figure from a
 simulated shift pattern has been made.
+
+13. Revision 1.4
+================
+
+Revision 1.4 is the 1.2 netlist at 137.5 MHz in an outline 83.16 um lower
+(Chukar-BFN Specification, section 7.4). Its clock, port budgets, scan
+chains and supply pins follow 1.2, and its function is that of 1.1.
+Sign-off's frozen check holds its ports and their order on each edge to
+the 1.0 ``6_2_eco``. The outline and the heights of the north and west pins
+differ, so the chip places the block 83.16 um lower and its LEF does not
+drop into the place of 1.2.
+
+Table 22 gives the outline and the pins whose coordinates changed. The
+south pins and the x positions and widths of the north pins are those of
+1.0. Every other west pin keeps its 1.0 order between the two groups of the
+table.
+
+Table 22. Outline and pins of revision 1.4 against 1.0.
+
+======================================  ==========================  ==========================
+Item                                    Release 1.0                 Revision 1.4
+======================================  ==========================  ==========================
+Die                                     3,191.04 x 714.42 um        3,191.04 x 631.26 um
+North pins (``feed_in_*``), Metal4      y = 713.70 to 714.42 um     y = 630.54 to 631.26 um
+``clk``                                 y = 587.48 to 587.68 um     y = 504.32 to 504.52 um
+``scan_in[0]`` to ``scan_in[7]``        y = 580.76 to 586.84 um     y = 497.60 to 503.68 um
+``rst_n``, ``scan_en``, ``scan_mode``,  y = 353.12 to 361.72 um     y = 311.54 to 320.14 um
+``scan_out[0]`` to ``scan_out[7]``
+South pins (``beam_out_*``), Metal4     y = 0 to 0.72 um            unchanged
+TopMetal1 supply stripes                y = 0 to 714.42 um          y = 0 to 631.26 um, same x
+======================================  ==========================  ==========================
+
+The chip's TopMetal2 straps of Table 9 lose the VSS strap at 675 um, which
+lies off the lower die. The static drop of 1.4 was computed with VDD straps
+at y = 25 + 100 n um (n = 0 to 6, 441 feed points) and VSS straps at
+y = 75 + 100 n um (n = 0 to 5, 378 feed points). That leaves 52.5 um of core
+north of the last VSS strap, against 35.6 um in 1.0. The sign-off of the
+build of commit 521d8da measured 0.080 % (0.96 mV) on VDD and 0.092 %
+(1.10 mV) on VSS at 61.7 mW, so the block's share of section 7.2 (0.5 %,
+6 mV on each rail) holds with the same margin as before, and the chip keeps
+its 2.5 %.
+
+Table 23 gives the insertion delay of 1.4 in the two conditions of Table 5,
+from the same script on the views of ``6_4_eco`` of the build of commit
+521d8da, as ``make r1-4-figures`` collects them in ``runs/r1_4_figures.txt``.
+The feeder from the west pin is shorter (the pin is 83 um lower and the band
+centre 42 um lower) and has one repeater ahead of its end instead of two,
+so every register passes 10 cell stages from the pin where 1.2 has 11. The
+mean register arrival at the slow corner with the sg13g2_buf_4 drive is
+2.035 ns, 0.051 ns less than 1.2, and the SRAM advance is 0.794 ns. On the
+flow's estimate at the tree stage the feeder's two repeaters drove
+0.141 and 0.159 pF with a slew of 66 and 71 ps at slow.
+
+Table 23. Clock insertion delay of revision 1.4 from the clk pin.
+
+=================================  ================  ================  ================
+Figure                             Slow              Typical           Fast
+                                   (1.08 V, 125 C)   (1.20 V, 25 C)    (1.32 V, -40 C)
+=================================  ================  ================  ================
+Driven by sg13g2_buf_4
+Registers, earliest                1.788 ns          1.169 ns          0.814 ns
+Registers, mean                    2.035 ns          1.325 ns          0.913 ns
+Registers, latest                  2.160 ns          1.403 ns          0.966 ns
+SRAM clock pins, mean              1.241 ns          0.829 ns          0.589 ns
+SRAM advance over register mean    0.794 ns          0.496 ns          0.323 ns
+At 0.15 ns slew, no driver
+Registers, earliest                1.813 ns          1.203 ns          0.846 ns
+Registers, mean                    2.061 ns          1.359 ns          0.944 ns
+Registers, latest                  2.186 ns          1.437 ns          0.998 ns
+SRAM clock pins, mean              1.267 ns          0.863 ns          0.621 ns
+SRAM advance, each pin             0.784 to          0.489 to          0.317 to
+                                   0.817 ns          0.513 ns          0.335 ns
+=================================  ================  ================  ================
+
+Table 24 gives the largest change of any timing table value of each mode
+and corner from 1.2 to 1.4, as ``scripts/liberty_difference.py`` printed it
+for the views of both (the command of section 10, with
+``views/revision_1_2/`` and ``views/revision_1_4/``). Both modes change
+alike.
+
+Table 24. Timing model changes from 1.2 to 1.4.
+
+=====  =======  ====================  ======================  ======================
+Mode   Corner   Delay, ps (pin)       Setup, ps (pin)         Hold, ps (pin)
+=====  =======  ====================  ======================  ======================
+func   slow     722.4 (scan_out 4)    699.8 (feed_in_data 9)  662.4 (feed_in_data 9)
+func   typical  419.4 (scan_out 4)    433.7 (feed_in_data 9)  417.3 (feed_in_data 9)
+func   fast     253.9 (scan_out 4)    297.5 (feed_in_data 9)  289.4 (feed_in_data 9)
+shift  slow     722.4 (scan_out 4)    699.8 (feed_in_data 9)  662.4 (feed_in_data 9)
+shift  typical  419.4 (scan_out 4)    433.7 (feed_in_data 9)  417.3 (feed_in_data 9)
+shift  fast     253.9 (scan_out 4)    297.5 (feed_in_data 9)  289.4 (feed_in_data 9)
+=====  =======  ====================  ======================  ======================
+
+The largest input change sits on ``feed_in_data[9]``, which took an
+sg13g2_dlygate4sd3_1 at the hold repair of global routing, as three feed
+inputs did in 1.3 (section 12). Its setup time in the model rises from
+-1.05 to -0.35 ns at slow and its hold time falls from 1.42 to 0.80 ns. The largest output change is a fall of about 0.71 ns in the
+clock-to-output of ``scan_out[4]``. The chains are stitched on the new
+placement, and chain 4 now ends at a flip-flop 170 um from the west edge,
+against 601 um in 1.2. Every port keeps its budget in sign-off. The chip
+times with the new models.
+
+Table 25 gives the power of one instance of 1.4 by the method of section
+7.3. The functional figure at the typical corner was measured by the
+sign-off of the build of commit 521d8da on the sustained workload, of which
+the clock network takes 7.57 mW. The other figures are estimates on the
+same database. The functional ratios to typical are 0.830 at slow and 1.231
+at fast.
+
+Table 25. Power of one instance of revision 1.4, beside 1.2.
+
+=========  ====================  ====================  ====================
+Mode       Slow                  Typical               Fast
+           (1.08 V, 125 C)       (1.20 V, 25 C)        (1.32 V, -40 C)
+=========  ====================  ====================  ====================
+``func``   1.2: 50.6 mW          1.2: 61.0 mW          1.2: 75.4 mW
+           1.4: 51.2 mW          1.4: 61.7 mW          1.4: 76.0 mW
+           (estimates)           (measured)            (estimates)
+``shift``  1.2: 78.6 mW          1.2: 95.0 mW          1.2: 119.9 mW
+           1.4: 84.4 mW          1.4: 101.8 mW         1.4: 127.8 mW
+           (estimates)           (estimates)           (estimates)
+=========  ====================  ====================  ====================
+
+The functional power rises by 0.75 mW against 1.2, mostly in switching
+power on the longer wires of the spread placement (16.25 against
+15.56 mW), while the tree takes 7.57 against 7.58 mW. The shift estimates
+carry the method's caveat of section 12 and are not measurements.

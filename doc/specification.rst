@@ -1073,19 +1073,19 @@ first 1.4 run.
 
 Table 23. Outline of revision 1.4 at the first floorplan.
 
-====================================  ==============================
-Item                                  Measured
-====================================  ==============================
-Standard cells after scan             434,469.0 um2
-Macros                                757,788.6 um2
-Starting utilization                  60.09 %
-Core                                  3,181.44 x 623.70 um, 1,984,264 um2
-Die                                   3,191.04 x 631.26 um, 2,014,376 um2
-Aspect ratio of the core              5.10
-Channels                              206.82 um, north and south
-Free rows outside the macro keep-outs 1,187,329 um2 (1.0: 1,451,897 um2)
-Standard cells over the free rows     36.6 % (1.0 and 1.2: 29.9 %)
-====================================  ==============================
+======================================  ==========================================
+Item                                    Measured
+======================================  ==========================================
+Standard cells after scan               434,469.0 um2
+Macros                                  757,788.6 um2
+Starting utilization                    60.09 %
+Core                                    3,181.44 x 623.70 um, 1,984,264 um2
+Die                                     3,191.04 x 631.26 um, 2,014,376 um2
+Aspect ratio of the core                5.10
+Channels                                206.82 um, north and south
+Free rows outside the macro keep-outs   1,187,329 um2 (1.0: 1,451,897 um2)
+Standard cells over the free rows       36.6 % (1.0 and 1.2: 29.9 %)
+======================================  ==========================================
 
 Macro rows
    The macros keep the x positions of 1.0 and stay flush with the north
@@ -1244,6 +1244,22 @@ Slew, capacitance and fanout violations         none                            
 The arrival figures are measured on the extracted block by the project's
 script, as for 1.2. A target that three different attempts miss stays open
 with its best figure and its cause, and 1.4 is then not released.
+
+As built, the placer's density cap moved the lanes outward by itself, and
+the plan's lane regions, tried at placement, cost the lane products
+0.57 ns and were left out (run record of 1.4). Two settings of the level
+differ from 1.2. The tree gate span is 700 um, because the output FIFO
+entries spread over up to 654 um in the lower band and would otherwise
+have become root gates that loaded the feeder's end beyond fanout 8.
+Repair after the tree, at routing and in the ECO rounds keeps 0.05 ns of
+setup margin, as in 1.3. The closing round of 1.2 runs twice, the second
+time on the extraction of its own result, since its repair reads the nets
+it changes about 0.1 ns short. The sign-off of the build of commit 521d8da
+measured functional setup at slow of +0.115 ns, hold +0.051 ns, 61.74 mW
+in total and 7.57 mW in the clock network, a mean register arrival of
+2.035 ns with a spread of 0.373 ns and an SRAM advance of 0.794 ns, and a
+static drop of 0.092 %. The feeder has one repeater ahead of its end, and
+every register is 10 cell stages from the pin.
 
 
 8. Integration notes

@@ -47,7 +47,20 @@ place of 1.2. The integration notes (section 12) give its timing model
 changes and its power at 150 MHz and at 137.5 MHz; sign-off judged it at
 150 MHz only.
 
-The run records are `runs/r1_2.rst` and `runs/r1_3.rst`; the release
+Revision 1.4 places the 1.2 netlist at 137.5 MHz in an outline 83.16 um
+lower, 3,191.04 x 631.26 um (2,014,376 um2, 11.6 % less than 1.0), for a chip
+that needs the channelizer and the beam router closer together
+(specification, section 7.4; `runs/r1_4.rst`). The feed and beam pins keep
+their x positions and widths, the north pins move down with the edge and the
+west pins into the lower band in their order. **1.4 is signed off on the
+build of this checkout (`SIGNOFF PASS chukar_bfn_r1_4`) but not yet
+released:** its release record, one uninterrupted `make signoff` of all
+five levels in a clean clone at the final commit, has not been run, so 1.2
+and 1.3 stay the current releases. Its LEF does not drop into the place of
+1.2, since the outline and the north and west pin heights differ
+(integration notes, section 13).
+
+The run records are `runs/r1_2.rst`, `runs/r1_3.rst` and `runs/r1_4.rst`; the release
 records are `runs/release_1_3.rst`, `runs/release_1_2.rst`,
 `runs/release_1_1.rst` and `runs/release.rst`.
 
@@ -109,17 +122,41 @@ tree's power by part, cells by level and wire by layer into
 the same database; the table per database, mode and corner for 1.0 is in
 `runs/flow_vs_signoff.rst`. Nothing is pending in `signoff/`.
 
+Revision 1.4 has targets of its own in the lower outline (specification,
+Table 25). Its figures come from the sign-off of the build of commit
+521d8da in the main build folder.
+
+| Target of 1.4 | Specification | Revision 1.2 | Revision 1.4 | Status |
+|---|---|---|---|---|
+| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= +0.05 ns | +0.128 ns | +0.115 ns | met |
+| Setup and hold, both modes, three corners | slack >= 0 | met | met, hold +0.051 ns | met |
+| Die area | <= 2,014,400 um2 | 2,279,743 um2 | 2,014,376 um2 | met |
+| Starting utilization | 60.0 % within 0.5 | 53.02 % | 60.09 % | met |
+| Total power at the workload, typical | <= 62.0 mW | 60.99 mW | 61.74 mW | met |
+| Clock network power at the workload, typical | <= 8.0 mW | 7.58 mW | 7.57 mW | met |
+| Mean register clock arrival at slow, sg13g2_buf_4 drive | <= 2.3 ns | 2.086 ns | 2.035 ns | met |
+| Latest minus earliest register arrival | <= 0.40 ns | 0.385 ns | 0.373 ns | met |
+| Static IR drop, with the strap set of the lower die | <= 3 % per rail | 0.095 % | 0.092 % | met |
+| Sustained workload | >= 0.97 groups per cycle | 1.000 | 1.000 | met |
+| Placed cells | <= 62,000 | 30,601 | 30,761 | met |
+| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
+| DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
+| Pins against the 1.0 abstract | x, width and order kept | kept | kept (`make r1-4-check-pins`) | met |
+| Release record from one uninterrupted `make signoff` | at the final commit | made | not run | open |
+
 ## Hand-off views
 
 `make views` writes every view of release 1.0 from `6_2_eco` into
 `build/chukar_bfn/views/`, `make eco-views` those of revision 1.1 from
 `7_metal_eco` into `build/eco/views/`, and `make r1-2-views` those of
 revision 1.2 from `6_3_eco` into `build/r1_2/views/`, and `make r1-3-views`
-those of revision 1.3 from its `6_3_eco` into `build/r1_3/views/`. `make
+those of revision 1.3 from its `6_3_eco` into `build/r1_3/views/`, and `make
+r1-4-views` those of revision 1.4 from its `6_4_eco` into `build/r1_4/views/`. `make
 check-views`, `make eco-check-views` and the checks of `make r1-2-signoff`
-and `make r1-3-signoff` hold them to their layouts. The text views are kept
+`make r1-3-signoff` and `make r1-4-signoff` hold them to their layouts. The text views are kept
 in `views/` (1.0), `views/revision_1_1/` (1.1), `views/revision_1_2/` (1.2)
-and `views/revision_1_3/` (1.3, constraints at 6.666 ns), and sign-off
+`views/revision_1_3/` (1.3, constraints at 6.666 ns) and
+`views/revision_1_4/` (1.4, the lower outline), and sign-off
 compares them with each build.
 
 | View | File | Kept in the repository |
@@ -148,6 +185,7 @@ scan and power figures that the chip needs.
 | `eco/` | revision 1.1: RTL and bench patches, tap list, metal ECO script and its make rules |
 | `flow/r1_2/` | revision 1.2: clock tree script and settings, closing ECO round, tree picture |
 | `flow/r1_3/` | revision 1.3: the wrapper that runs the shared stage scripts with the grade's settings and constraints, the setup repair after placement |
+| `flow/r1_4/` | revision 1.4: the level's wrapper and settings, the floorplan step that sets the pins from the 1.0 abstract, the settings and targets of its checks |
 | `grade/` | the design description of revision 1.3, at 6.666 ns |
 | `scripts/` | floorplan, scan and view checks, figure and table generators |
 | `signoff/` | sign-off configuration, the specification's limits, the drop feed points |
@@ -165,7 +203,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2 and 1.3, and the tool check with its bad case |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, and the tool check with its bad case |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
@@ -178,8 +216,13 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make r1-2-clock-figures` | the tree figures of 1.0 and 1.2 at the tree stage and of the routed 1.1 and 1.2, into `runs/r1_2_clock_figures.txt` |
 | `make r1-3-views` | revision 1.3: the 1.2 netlist through the shared stages under the grade's wrapper at 6.666 ns, with the 1.2 tree, three ECO rounds and the views, under `build/r1_3/` |
 | `make r1-3-figures` | the integration figures of 1.3 at each corner at 150 and 137.5 MHz and its timing model changes against 1.2, into `runs/r1_3_figures.txt` |
+| `make r1-4-views` | revision 1.4: the 1.2 netlist through the shared stages under the level's wrapper in the lower outline, with the 1.2 tree, four ECO rounds and the views, under `build/r1_4/` |
+| `make r1-4-maps` | density by column, class slacks and a trial global route of the 1.4 placement, with their pictures; `make r1-4-map-pictures` copies them to `doc/images/` (ImageMagick) |
+| `make r1-4-check-pins` | the 1.4 pins against the 1.0 abstract; `r1-4-check-pins-case` shows a pin moved by one track failing |
+| `make r1-4-census` | the path census of 1.2 that the 1.4 plan rests on |
+| `make r1-4-figures` | the integration figures of 1.4 at each corner and its timing model changes against 1.2, into `runs/r1_4_figures.txt` |
 | `make tools` | checks that every tool the build needs is installed; `make signoff` runs it first |
-| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`), then revision 1.2 (its build, views, checks and a full `signoff run` of `chukar_bfn_r1_2`), then revision 1.3 (the same for `chukar_bfn_r1_3`, and its figures) |
+| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`), then revision 1.2 (its build, views, checks and a full `signoff run` of `chukar_bfn_r1_2`), then revision 1.3 (the same for `chukar_bfn_r1_3`, and its figures), then revision 1.4 (the same for `chukar_bfn_r1_4`) |
 
 `THREADS` sets the thread count of every tool (default 8); runs repeat
 exactly at a fixed count. A stage runs again only when the content of its
