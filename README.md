@@ -26,7 +26,9 @@ turn and printed `SIGNOFF PASS` for `chukar_bfn` (1.0, 31 passed),
 `chukar_bfn_r1_3` (1.3, 32 passed), with every GDS view equal to its
 release record byte for byte. `signoff run signoff/chukar_bfn_r1_3.toml
 --release` on that build printed `SIGNOFF PASS chukar_bfn_r1_3: 32
-passed` (`runs/release_1_3.rst`).
+passed` (`runs/release_1_3.rst`). Revision 1.4, the same netlist in a
+lower outline, is signed off on the main build (`SIGNOFF PASS
+chukar_bfn_r1_4: 32 passed`) and is not released.
 
 Revision 1.2 is a new implementation of the 1.1 function with a designed
 clock tree, built by its own script from the floorplan (specification,
@@ -245,5 +247,9 @@ inputs changes.
 - The 1.2 tree is judged at its stage on the flow's wire estimate, which
   read the arrival spread about 0.11 ns below the extracted figure; the
   spread target holds with 15 ps to spare on the extracted block.
+- In revision 1.4 the closing ECO round of 1.2 stopped once on a repair
+  tool error (RSZ-0074, `runs/r1_4.rst`). The level now repairs to a
+  0.05 ns margin before that round and runs the round twice; the tool's
+  cause was not found.
 - The function check of the ECO (`scripts/netlist_function.py`) compares
   netlists on random patterns; the proof is sign-off's equivalence check.
