@@ -1259,7 +1259,10 @@ measured functional setup at slow of +0.115 ns, hold +0.051 ns, 61.74 mW
 in total and 7.57 mW in the clock network, a mean register arrival of
 2.035 ns with a spread of 0.373 ns and an SRAM advance of 0.794 ns, and a
 static drop of 0.092 %. The feeder has one repeater ahead of its end, and
-every register is 10 cell stages from the pin.
+every register is 10 cell stages from the pin. The census of Table 24 held
+for the lane products and ``beam_out_ready`` within 0.03 ns, but the sum
+from ``term`` to ``addend`` lost 0.33 ns where none was expected and sets
+the worst path of 1.4 (run record of 1.4, Table 5).
 
 
 8. Integration notes

@@ -20,7 +20,7 @@ R14_SIGNOFF := build/signoff/$(DESIGN)_r1_4
 
 .PHONY: r1-4-synth r1-4-floorplan r1-4-place r1-4-cts r1-4-route r1-4-final r1-4-views r1-4-views-commit \
         r1-4-maps r1-4-check-floorplan r1-4-check-pins r1-4-check-pins-case r1-4-check-floorplan-case \
-        r1-4-power-sources r1-4-signoff-early r1-4-function r1-4-signoff r1-4-figures r1-4-pictures r1-4-census r1-4-map-pictures
+        r1-4-power-sources r1-4-signoff-early r1-4-function r1-4-signoff r1-4-figures r1-4-pictures r1-4-census r1-4-census-final r1-4-map-pictures
 
 # ============================================================================
 # Stages
@@ -197,3 +197,14 @@ r1-4-census:
 	CORNER=fast OUT_DIR=$(R14)/census $(R14_SHARED) scripts/census.tcl > $(R14)/census/census_fast.log
 	CORNER=slow OUT_DIR=$(R14)/census $(R14_SHARED) scripts/census.tcl > $(R14)/census/census_slow.log
 	cat $(R14)/census/census.rst
+
+# The same classes on the final 1.4 database, against its own sign-off
+R14_CENSUS_ENV = DATABASE=$(R14)/$(R14_FINAL).odb REPORT=$(R14_SIGNOFF)/report.json OUT_DIR=$(R14)/census_final
+
+r1-4-census-final: $(R14_SIGNOFF)/report.json
+	@mkdir -p $(R14)/census_final
+	$(R14_CENSUS_ENV) CORNER=fast SPEF=$(R14)/views/$(DESIGN)_fast.spef $(R14_SHARED) scripts/census.tcl \
+	    > $(R14)/census_final/census_fast.log
+	$(R14_CENSUS_ENV) CORNER=slow SPEF=$(R14)/views/$(DESIGN)_slow.spef $(R14_SHARED) scripts/census.tcl \
+	    > $(R14)/census_final/census_slow.log
+	grep -E '^(sign-off|class) ' $(R14)/census_final/census_slow.log

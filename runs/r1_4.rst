@@ -222,6 +222,50 @@ is 2.035 ns, the spread 0.373 ns and the SRAM advance 0.794 ns
 (``runs/r1_4_figures.txt``). The tree has 814 cells in 10 levels, against
 771 in 11 in 1.2.
 
+Table 5 gives the path classes of the plan's census at the sign-off of
+1.2 and of 1.4, with the change that the plan expected (Chukar-BFN
+Specification, Table 24), as ``make r1-4-census`` and ``make
+r1-4-census-final`` measure them (``func``, slow corner, the worst endpoint
+of each class; each run matched its own sign-off's worst setup and hold to
+0.1 ps).
+
+Table 5. Census classes at sign-off, 1.2 and 1.4, slow corner, ns.
+
+=============================================  ========  ========  ========  ===========
+Class                                          1.2       1.4       Change    Expected
+=============================================  ========  ========  ========  ===========
+Gather, ``bank_sample`` to the lanes           +2.890    +2.383    -0.507    -0.11
+Gather select, ``select_stage4`` to the lanes  +3.123    +2.590    -0.533    -0.12
+Weight words, lane ``weight_*`` to held        +5.498    +5.719    +0.221    -0.03
+Stage-2 bank to the weight delay registers     +2.310    +1.317    -0.993    +0.00
+Lanes to tree, ``partial_*`` to ``term``       +1.510    +1.209    -0.301    -0.13
+Tree, ``term`` to ``addend``                   +0.448    +0.116    -0.332    +0.00
+Accumulator, ``addend`` to ``accumulator``     +0.950    +1.162    +0.212    +0.02
+Accumulator loop                               +0.909    +1.121    +0.212    +0.00
+Feed address, north row                        +0.335    +0.491    +0.156    +0.03
+Feed address, south row                        +0.392    +0.950    +0.558    +0.03
+Feed write, north and south rows               +4.008    +4.103    +0.095    +0.02
+Weight SRAM inputs, north row                  +2.056    +1.859    -0.197    +0.00
+Weight SRAM inputs, south row                  +2.999    +2.313    -0.686    +0.00
+SRAM read to capture, worst row                +1.697    +1.767    +0.070    +0.00
+Feed ports, ``feed_in_*`` to the input         +2.590    +2.194    -0.396    +0.01
+registers
+Beam ports, to ``beam_out_*``                  +3.219    +3.171    -0.048    +0.02
+Lane partial products                          +0.128    +0.120    -0.008    +0.01
+``beam_out_ready``                             +0.204    +0.237    +0.033    +0.00
+=============================================  ========  ========  ========  ===========
+
+The two thinnest classes of 1.2 came out as the plan expected, within
+0.03 ns. The estimate missed by far more on classes whose endpoints the
+repair and the placer rebuilt. The tree's sum from ``term`` to ``addend``
+lost 0.33 ns where no change was expected, and it is now the worst path of
+1.4, at +0.115 ns. The stage-2 bank bit, which drives registers at both
+ends of the strip, lost 0.99 ns and keeps 1.32 ns. Neither was traced to a
+cause in this run. The accumulator and the south feed address gained. The
+census estimate moved each class by wire length alone, and it does not
+model the repair, the cell sizes or the tree of the new build, so its
+figures are a guide to where length changes and not a prediction of slack.
+
 4. Layout
 =========
 
@@ -269,6 +313,8 @@ The routed block:
   the nets it changes, so the round runs twice. A third run would find
   nothing to do (+0.115 ns on the extraction of ``6_4_eco``), which was not
   run as a stage.
+- The losses of the tree sum (0.33 ns) and of the stage-2 bank bit
+  (0.99 ns) against 1.2 were not traced to a cause (Table 5).
 - Regions and partial blockages were tried only at placement (attempt 2)
   and only with one set of region sizes.
 - The shift power figures are vectorless estimates (integration notes,
