@@ -174,6 +174,16 @@ views and the recorded figures, which did not exist yet. The views were
 then committed with ``make r1-4-views-commit`` and the figures added to
 ``runs/signoff.csv``, and the full run was repeated.
 
+A clean clone of commit 3fc7404 (empty build folder, only the 1.0
+``6_2_eco.odb`` copied in for the frozen check, empty HOME) ran
+``make r1-4-signoff THREADS=8`` from synthesis: ``SIGNOFF PASS
+chukar_bfn_r1_4: 31 passed; not applicable: lock, levels, faults`` (the
+clone has no lock to compare). Its views' GDS (SHA-256 3cc4e82e...) and slow
+SPEF (866204bd...) equal those of the main build byte for byte, and so do
+its placed and final DEF and the generated figures below their header
+line. This is not the release record, which needs one uninterrupted
+``make signoff`` of all five levels.
+
 Table 3 gives the worst slack of each mode and corner, as sign-off
 reported it for 1.2 (build of commit 33c8922) and for 1.4.
 

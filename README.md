@@ -28,7 +28,8 @@ release record byte for byte. `signoff run signoff/chukar_bfn_r1_3.toml
 --release` on that build printed `SIGNOFF PASS chukar_bfn_r1_3: 32
 passed` (`runs/release_1_3.rst`). Revision 1.4, the same netlist in a
 lower outline, is signed off on the main build (`SIGNOFF PASS
-chukar_bfn_r1_4: 32 passed`) and is not released.
+chukar_bfn_r1_4: 32 passed`), and a clean clone rebuilt it from synthesis
+with the same GDS byte for byte and the same verdict; it is not released.
 
 Revision 1.2 is a new implementation of the 1.1 function with a designed
 clock tree, built by its own script from the floorplan (specification,
