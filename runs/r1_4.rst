@@ -270,11 +270,77 @@ The two thinnest classes of 1.2 came out as the plan expected, within
 repair and the placer rebuilt. The tree's sum from ``term`` to ``addend``
 lost 0.33 ns where no change was expected, and it is now the worst path of
 1.4, at +0.115 ns. The stage-2 bank bit, which drives registers at both
-ends of the strip, lost 0.99 ns and keeps 1.32 ns. Neither was traced to a
-cause in this run. The accumulator and the south feed address gained. The
-census estimate moved each class by wire length alone, and it does not
-model the repair, the cell sizes or the tree of the new build, so its
-figures are a guide to where length changes and not a prediction of slack.
+ends of the strip, lost 0.99 ns and keeps 1.32 ns. Both losses were traced
+after the sign-off (Tables 6 and 7). The accumulator and the south feed
+address gained. The census estimate moved each class by wire length alone,
+and it does not model the repair, the cell sizes or the tree of the new
+build, so its figures are a guide to where length changes and not a
+prediction of slack.
+
+``scripts/census_trace.tcl`` printed the worst path of both classes cell by
+cell, with the clock paths and the position of each cell, on the sign-off
+database and slow SPEF of each revision (1.2: ``6_3_eco``, 1.4:
+``6_4_eco``, the main build of 521d8da; one corner in the session, its
+worst slacks equal to Table 5).
+
+The tree sum was expected to stay at the centre. It does not: the 200
+``term`` registers sit with their lanes, from 546 to 2,598 um in x in 1.4
+(648 to 2,334 um in 1.2), while the 54 ``addend`` registers sit at the
+centre, 1,481 to 1,795 um. The worst path starts at ``term[76]`` of lane
+0, at x = 708 um in 1.4 and 724 um in 1.2, so about 0.8 mm of its wire
+crosses to the adder in both revisions, and its 17 adder gates are the same
+cells of the same netlist. Both paths pass gate ``_35345_``, which splits
+the loss:
+
+Table 6. Worst tree-sum path (``term`` to ``addend``), slow, ns.
+
+=============================================  ========  ========  ========
+Part                                           1.2       1.4       Slack
+=============================================  ========  ========  ========
+Launch clock at ``term[76]``                   2.258     2.183     +0.075
+``term[76]`` clock to ``_35345_``              3.164     3.266     -0.102
+``_35345_`` to the ``addend`` input            2.749     2.978     -0.229
+Capture clock at ``addend``                    1.925     1.836     -0.089
+Period less clock uncertainty                  7.050     7.050     0
+Clock reconvergence and setup time             -0.357    -0.344    +0.013
+Slack                                          +0.448    +0.115    -0.333
+=============================================  ========  ========  ========
+
+Up to ``_35345_``, 1.2 drives the long wire from the register's own output
+(slew 1.13 ns) to a gate at the centre, while 1.4's placement repair put a
+``sg13g2_buf_1`` beside the register and its first adder gate half way, at
+x = 1,218 um, driving the other half; that costs 0.10 ns. After
+``_35345_`` the carry chain of the sum spreads over 290 um in x in 1.4
+(x = 1,727 to 1,440 um) against 140 um in 1.2 (1,630 to 1,487 um): the
+lower band holds the same adder in fewer rows, so the placer spreads it
+along the strip, which costs 0.23 ns. The plan counted only the shorter
+north-south distance at the centre and missed that a band with fewer rows
+widens the logic that stays there. The capture clock of the ``addend``
+registers arrives 0.09 ns earlier than in 1.2, more than the launch gains.
+
+Table 7. Worst stage-2 bank path (``stage2_bank`` to ``delay3_weight``),
+slow, ns.
+
+=============================================  ========  ========  ========
+Part                                           1.2       1.4       Slack
+=============================================  ========  ========  ========
+Launch clock at ``stage2_bank``                2.222     2.184     +0.038
+``stage2_bank`` clock to the ``delay3`` input  4.009     5.146     -1.137
+Capture clock at ``delay3_weight``             1.903     1.880     -0.023
+Period less clock uncertainty                  7.050     7.050     0
+Clock reconvergence and setup time             -0.412    -0.283    +0.129
+Slack                                          +2.310    +1.317    -0.993
+=============================================  ========  ========  ========
+
+The bank bit drives all 96 ``delay3_weight`` registers, which sit beside
+their weight macros at both ends. The plan expected them to stay; the
+wider spread of 1.4 moved the westernmost from x = 350 um to 116 um (the
+column density of Table 2 rose from 3.7 to 8.8 % and from 6.9 to 31.8 % in
+the two western columns), and the register itself sits 155 um further
+west, at x = 1,112 um. The placement repair drives the net as a chain of
+``sg13g2_buf_1`` buffers; the worst endpoint, at x = 174 um, now lies
+behind seven of them, where 1.2's worst, at x = 826 um, lay behind five.
+The class keeps 1.32 ns, so the chain was left as the repair built it.
 
 4. Layout
 =========
@@ -324,7 +390,10 @@ The routed block:
   nothing to do (+0.115 ns on the extraction of ``6_4_eco``), which was not
   run as a stage.
 - The losses of the tree sum (0.33 ns) and of the stage-2 bank bit
-  (0.99 ns) against 1.2 were not traced to a cause (Table 5).
+  (0.99 ns) against 1.2 were traced (Tables 6 and 7) but not repaired:
+  pulling the ``term`` registers and the adder of the tree closer together
+  in x, and driving the bank bit with a balanced buffer tree, were not
+  tried, since both classes meet their targets.
 - Regions and partial blockages were tried only at placement (attempt 2)
   and only with one set of region sizes.
 - The shift power figures are vectorless estimates (integration notes,
