@@ -1262,7 +1262,10 @@ static drop of 0.092 %. The feeder has one repeater ahead of its end, and
 every register is 10 cell stages from the pin. The census of Table 24 held
 for the lane products and ``beam_out_ready`` within 0.03 ns, but the sum
 from ``term`` to ``addend`` lost 0.33 ns where none was expected and sets
-the worst path of 1.4 (run record of 1.4, Table 5).
+the worst path of 1.4 (run record of 1.4, Table 5). The census took the
+tree for logic at the centre; its ``term`` registers sit with their lanes,
+and the adder that stays at the centre spreads further in x in a band of
+fewer rows (run record of 1.4, Table 6).
 
 
 8. Integration notes
