@@ -347,8 +347,15 @@ The class keeps 1.32 ns, so the chain was left as the repair built it.
 
 The density map at placement shows the standard cells spread over the
 whole band, with the 400 um at each end only partly filled and the centre
-below the placer's cap. The congestion map of the trial global route on the
-same database shows usage, not overflow; the route had none.
+below the placer's cap; the cells pack densest at the mouths of the two
+centre channels. The congestion map of the trial global route on the same
+database shows each tile's usage over its capacity, all layers and both
+directions together, from 0 to 100 %; the macros read full because their
+obstructions leave little capacity over them. The route had no overflow.
+Both maps carry their colour scale, added to ``scripts/placement_maps.tcl``
+after the sign-off of 1.4 and drawn again from the same placed database
+with ``make r1-4-map-pictures``; the trial route and the column figures of
+Table 2 came out as before.
 
 .. image:: ../doc/images/chukar_bfn_r1_4_density.png
    :alt: Placement density of revision 1.4

@@ -155,7 +155,14 @@ set routed [catch {global_route -congestion_report_file $map_dir/congestion.rpt 
 say ""
 say [expr {$routed ? "trial global route overflows: $message" : "trial global route without overflow"}]
 
+# Both heat maps carry their colour scale. The congestion map shows the
+# trial route's usage over capacity of each tile in percent, all layers and
+# directions, as OpenROAD's default type "Congestion"; red is full, and the
+# macros read full since their obstructions leave little capacity.
 set ::env(QT_QPA_PLATFORM) offscreen
+gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing Type Congestion
 save_image -width $finish_picture_width -display_option {{Heat Maps/Placement Density} true} $map_dir/density.png
 save_image -width $finish_picture_width -display_option {{Heat Maps/Routing Congestion} true} $map_dir/congestion.png
 close $map
