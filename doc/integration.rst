@@ -799,7 +799,8 @@ propagated activity, while the 1.2 tree takes 2.3 mW less than the 1.1 tree.
 With the activity of every scan flip-flop output set to 0.5 instead, the
 two read 88.1 and 88.6 mW. The shift figures are therefore estimates on the
 high side for sizing the test supply, not measurements. No figure from a
-simulated shift pattern has been made.
+simulated shift pattern has been made for 1.3. Section 13 gives one for
+1.4.
 
 13. Revision 1.4
 ================
@@ -926,4 +927,40 @@ Mode       Slow                  Typical               Fast
 The functional power rises by 0.75 mW against 1.2, mostly in switching
 power on the longer wires of the spread placement (16.25 against
 15.56 mW), while the tree takes 7.57 against 7.58 mW. The shift estimates
-carry the method's caveat of section 12 and are not measurements.
+of Table 25 carry the method's caveat of section 12.
+
+Table 26 gives the shift power of 1.4 from a simulated pattern beside those
+estimates. ``make r1-4-shift-power`` shifted random data (an LFSR per
+chain) through all eight chains of ``6_4_eco`` in a zero-delay gate
+simulation and dumped the activity of every net over 2,000 shift cycles,
+after reset and one fill of the longest chain. The scan flip-flops toggled
+0.501 times a cycle, every chain shifted without a bit error, and the
+SRAM enables stayed low. The power tool read the dump at each corner with
+the views' parasitics and the case analysis of shift mode, and annotated
+every net driven by a cell. The run was made on the build of commit
+521d8da.
+
+Table 26. Shift power of one instance of revision 1.4 at 50 MHz.
+
+============================  ==========  ==========  ==========
+Group                         Slow        Typical     Fast
+============================  ==========  ==========  ==========
+Clock network                 3.86 mW     4.69 mW     5.64 mW
+Sequential                    11.18 mW    13.18 mW    15.99 mW
+Combinational                 6.59 mW     7.97 mW     9.56 mW
+SRAMs                         1.23 mW     1.56 mW     2.59 mW
+Total, simulated pattern      22.86 mW    27.40 mW    33.78 mW
+Total, vectorless (Table 25)  84.44 mW    101.78 mW   127.83 mW
+============================  ==========  ==========  ==========
+
+The vectorless method reads about 3.7 times as high. Its propagation gives
+the logic 3.65 transitions a cycle on average where the simulation gives
+0.40, and it toggles ``scan_en`` and so the SRAM enables, which costs
+9.6 mW of SRAM power at typical that the simulation does not see. The clock
+network is the one group that reads higher simulated, since in shift every
+clock gate is held open by its test input. The simulation has no delays,
+so the combinational figure leaves out glitches, and real test patterns
+may toggle less than random data. Capture cycles and the switching of
+``scan_en`` were not simulated. The simulated figure is the better guide
+to average shift power, and the vectorless one stays an upper estimate for
+sizing the test supply.

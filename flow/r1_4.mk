@@ -20,7 +20,8 @@ R14_SIGNOFF := build/signoff/$(DESIGN)_r1_4
 
 .PHONY: r1-4-synth r1-4-floorplan r1-4-place r1-4-cts r1-4-route r1-4-final r1-4-views r1-4-views-commit \
         r1-4-maps r1-4-check-floorplan r1-4-check-pins r1-4-check-pins-case r1-4-check-floorplan-case \
-        r1-4-power-sources r1-4-signoff-early r1-4-function r1-4-signoff r1-4-figures r1-4-pictures r1-4-census r1-4-census-final r1-4-map-pictures
+        r1-4-power-sources r1-4-signoff-early r1-4-function r1-4-signoff r1-4-figures r1-4-pictures r1-4-census r1-4-census-final r1-4-map-pictures \
+        r1-4-shift-power r1-4-shift-power-case
 
 # ============================================================================
 # Stages
@@ -208,3 +209,29 @@ r1-4-census-final: $(R14_SIGNOFF)/report.json
 	$(R14_CENSUS_ENV) CORNER=slow SPEF=$(R14)/views/$(DESIGN)_slow.spef $(R14_SHARED) scripts/census.tcl \
 	    > $(R14)/census_final/census_slow.log
 	grep -E '^(sign-off|class) ' $(R14)/census_final/census_slow.log
+
+# ============================================================================
+# Shift power from a simulated pattern
+# ============================================================================
+# Random data through all eight chains for 2,000 shift cycles after a fill,
+# zero delay, read back at each corner beside the vectorless estimate.
+R14_SHIFT_DIR := $(R14)/shift_power
+R14_SHIFT_ENV  = DATABASE=$(R14)/$(R14_FINAL).odb ACTIVITY=$(R14_SHIFT_DIR)/simulation/shift.vcd THREADS=4
+
+r1-4-shift-power: r1-4-views
+	@mkdir -p $(R14_SHIFT_DIR)
+	$(PYTHON) tests/scan/shift_activity.py --odb $(R14)/$(R14_FINAL).odb --chains $(R14)/scan_chains.txt \
+	    --work $(R14_SHIFT_DIR)/simulation --window 2000 --threads 4 > $(R14_SHIFT_DIR)/shift_activity.log
+	for corner in slow typ fast; do \
+	    $(R14_SHIFT_ENV) CORNER=$$corner SPEF=$(R14)/views/$(DESIGN)_$$corner.spef \
+	        $(R14_SHARED) scripts/shift_power.tcl > $(R14_SHIFT_DIR)/shift_power_$$corner.log || exit 1; \
+	done
+	grep -E '^(window|toggles) ' $(R14_SHIFT_DIR)/shift_activity.log
+	grep -hE '^(power|annotation) ' $(R14_SHIFT_DIR)/shift_power_slow.log \
+	    $(R14_SHIFT_DIR)/shift_power_typ.log $(R14_SHIFT_DIR)/shift_power_fast.log
+
+# A dump read under the wrong scope must be refused
+r1-4-shift-power-case: r1-4-shift-power
+	! $(R14_SHIFT_ENV) CORNER=typ SPEF=$(R14)/views/$(DESIGN)_typ.spef SCOPE=scan_shift_tb/dut \
+	    $(R14_SHARED) scripts/shift_power.tcl > $(R14_SHIFT_DIR)/shift_power_case.log 2>&1
+	grep "of the cell-driven nets annotated from .*, below 99.9 %" $(R14_SHIFT_DIR)/shift_power_case.log

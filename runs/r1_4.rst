@@ -403,8 +403,11 @@ The routed block:
   tried, since both classes meet their targets.
 - Regions and partial blockages were tried only at placement (attempt 2)
   and only with one set of region sizes.
-- The shift power figures are vectorless estimates (integration notes,
-  section 12).
+- Shift power from a simulated pattern (``make r1-4-shift-power``, 27.4 mW
+  at typical against the vectorless 101.8 mW, integration notes, Table 26)
+  comes from a zero-delay simulation of random scan data, so it leaves out
+  glitches, capture cycles and the switching of ``scan_en``. A simulation
+  with delays was not run.
 - Density rules are not run, and the SRAMs are black boxes in DRC and LVS.
 - Setup at slow keeps 65 ps above the target of +0.05 ns, on the adder
   tree. Total power keeps 0.26 mW below its target of 62.0 mW.

@@ -224,6 +224,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make r1-4-check-pins` | the 1.4 pins against the 1.0 abstract; `r1-4-check-pins-case` shows a pin moved by one track failing |
 | `make r1-4-census` | the path census of 1.2 that the 1.4 plan rests on |
 | `make r1-4-figures` | the integration figures of 1.4 at each corner and its timing model changes against 1.2, into `runs/r1_4_figures.txt` |
+| `make r1-4-shift-power` | shift power of 1.4 at each corner from a simulated scan shift of random data, beside the vectorless estimate; `r1-4-shift-power-case` shows a dump read under the wrong scope failing |
 | `make tools` | checks that every tool the build needs is installed; `make signoff` runs it first |
 | `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`), then revision 1.2 (its build, views, checks and a full `signoff run` of `chukar_bfn_r1_2`), then revision 1.3 (the same for `chukar_bfn_r1_3`, and its figures), then revision 1.4 (the same for `chukar_bfn_r1_4`) |
 
