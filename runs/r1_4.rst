@@ -111,7 +111,17 @@ cloning left out, with pin swapping left out, with every cell of that net
 held, and after a fresh global route of the whole block ahead of the
 incremental one, and the round segfaulted with placement estimates in
 place of the incremental global route. Those trials ran in scratch folders
-and none is part of the flow.
+and none is part of the flow. A later trial, also in a scratch folder and
+after the sign-off of 1.4, ran the same round on the same ``6_2_eco`` with
+one change: the parasitics came from the incremental global routes
+(``estimate_parasitics -global_routing``) in place of the extracted SPEF.
+The repair then ran to its end (setup +0.050 ns on that estimate, 42
+buffers, 48 cells resized, 21 pin swaps) with no RSZ-0074 and no RSZ-0075
+warning. That points to the mix of extracted parasitics and incremental
+global routes: with SPEF loaded, the global routes of nets changed by
+earlier moves are not brought up to date before the rebuffering builds its
+trees from them. The round of the flow still reads the SPEF, because its
+repair is judged on extracted figures.
 
 Attempt 2 tried the plan's regions on the placement of attempt 1. Each
 lane's registers and the logic cone that ends only at them (about 3,900
@@ -390,8 +400,10 @@ The routed block:
   released.
 - The closing round of 1.2 stops on RSZ-0074 when its repair reaches the
   lane net of section 2. The flow avoids it by repairing to a margin
-  earlier; the cause inside the repair tool was not found, and the trials
-  of section 2 ran outside the flow.
+  earlier. A trial with parasitics from the incremental global routes ran
+  clean, which points to stale global routes under extracted parasitics
+  (section 2); the mechanism inside the repair tool was not confirmed, it
+  is not reported upstream, and the trials ran outside the flow.
 - The closing round's own setup figure is optimistic by about 0.1 ns on
   the nets it changes, so the round runs twice. A third run would find
   nothing to do (+0.115 ns on the extraction of ``6_4_eco``), which was not

@@ -251,7 +251,10 @@ inputs changes.
   spread target holds with 15 ps to spare on the extracted block.
 - In revision 1.4 the closing ECO round of 1.2 stopped once on a repair
   tool error (RSZ-0074, `runs/r1_4.rst`). The level now repairs to a
-  0.05 ns margin before that round and runs the round twice; the tool's
-  cause was not found.
+  0.05 ns margin before that round and runs the round twice. A scratch
+  trial with parasitics from the incremental global routes in place of the
+  extracted SPEF ran the round clean, which points to global routes that
+  the repair does not update while it reads extracted parasitics; the
+  mechanism was not confirmed.
 - The function check of the ECO (`scripts/netlist_function.py`) compares
   netlists on random patterns; the proof is sign-off's equivalence check.
