@@ -192,7 +192,8 @@ clone has no lock to compare). Its views' GDS (SHA-256 3cc4e82e...) and slow
 SPEF (866204bd...) equal those of the main build byte for byte, and so do
 its placed and final DEF and the generated figures below their header
 line. This is not the release record, which needs one uninterrupted
-``make signoff`` of all five levels.
+``make signoff`` of all five levels. That record is
+``runs/release_1_4.rst``.
 
 Table 3 gives the worst slack of each mode and corner, as sign-off
 reported it for 1.2 (build of commit 33c8922) and for 1.4.
@@ -394,10 +395,6 @@ The routed block:
 5. Not checked or left open
 ===========================
 
-- The release record of 1.4, one uninterrupted ``make signoff`` of all
-  five levels in a clean clone at the final commit followed by the release
-  run, has not been made. It takes about five hours. 1.4 is therefore not
-  released.
 - The closing round of 1.2 stops on RSZ-0074 when its repair reaches the
   lane net of section 2. The flow avoids it by repairing to a margin
   earlier. A trial with parasitics from the incremental global routes ran

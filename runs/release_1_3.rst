@@ -79,6 +79,12 @@ Release   File                         SHA-256
 1.3       ``chukar_bfn_slow.spef``     224a43db1f2f05543aab10cf129a9cfb592f8ef051a96e8b1472fc8d07bcd54f
 ========  ===========================  ================================================================
 
+The routed layout of 1.3 from the GDS of ``6_3_eco``, written by
+``make r1-3-pictures``.
+
+.. image:: ../doc/images/chukar_bfn_r1_3_routed.png
+   :alt: Routed layout of revision 1.3
+
 4. Figures
 ==========
 

@@ -14,10 +14,10 @@ their overflow is n/a; the first of them ran the decks, the others did not. The 
 detailed routing, and the next two were signed off on timing and power
 alone. The rows of revision 1.3 are its placement, with ideal clocks after
 the grade's setup repair, its sign-off at 6.666 ns and its release run. The
-rows of revision 1.4 are its four attempts: the first stopped in the
-closing ECO round (its row gives the extraction of ``6_2_eco``), the second
-was judged at placement in a scratch folder, and the last two were signed
-off.
+rows of revision 1.4 are its four attempts and its release run: the first
+stopped in the closing ECO round (its row gives the extraction of
+``6_2_eco``), the second was judged at placement in a scratch folder, and
+the last two were signed off.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -47,4 +47,5 @@ r1.4 a1, ed5b113   ECO round   +0.006      0         +0.050    0         n/a    
 r1.4 a2, scratch   placement   -0.433      -3.844    n/a       0 trial   n/a       n/a           r1_4.rst
 r1.4 a3, fb3e244   sign-off    -0.007      -0.007    +0.051    0         0, 0      450,030       r1_4.rst
 r1.4 a4, 521d8da   sign-off    +0.115      0         +0.051    0         0, 0      450,038       r1_4.rst
+rel 1.4, 2357851   sign-off    +0.115      0         +0.051    0         0, 0      450,038       release_1_4.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -9,27 +9,27 @@ valid/ready stream. Eight SRAM macros hold sixteen frames of feed samples and
 two banks of weight lists. The payload processor carries two instances, one
 per sub-band.
 
-![Routed layout of chukar_bfn, revision 1.3](doc/images/chukar_bfn_r1_3_routed.png)
+![Routed layout of chukar_bfn, revision 1.4](doc/images/chukar_bfn_r1_4_routed.png)
 
-The routed block of revision 1.3, the newest release, 3,191.04 x 714.42 um:
+The routed block of revision 1.4, the newest release, 3,191.04 x 631.26 um:
 SRAM rows along the north and south edges (weight macros at the ends, feed
 macros beside the centre channels), the logic band between them. The
 layouts of the earlier releases are in their records.
 
-**Status: signed off and released, revision 1.2 at 137.5 MHz and revision
-1.3, its 150 MHz grade.** Both carry the 1.1 function in the outline, ports,
-pins and pin order of 1.0, so the LEF of either drops into the place of
-1.1. One uninterrupted `make signoff THREADS=8` in a clean clone of commit
-722f201 with an empty build folder built and signed off every level in
-turn and printed `SIGNOFF PASS` for `chukar_bfn` (1.0, 31 passed),
-`chukar_bfn_eco` (1.1, 32 passed), `chukar_bfn_r1_2` (1.2, 32 passed) and
-`chukar_bfn_r1_3` (1.3, 32 passed), with every GDS view equal to its
-release record byte for byte. `signoff run signoff/chukar_bfn_r1_3.toml
---release` on that build printed `SIGNOFF PASS chukar_bfn_r1_3: 32
-passed` (`runs/release_1_3.rst`). Revision 1.4, the same netlist in a
-lower outline, is signed off on the main build (`SIGNOFF PASS
-chukar_bfn_r1_4: 32 passed`), and a clean clone rebuilt it from synthesis
-with the same GDS byte for byte and the same verdict; it is not released.
+**Status: signed off and released, revision 1.2 at 137.5 MHz, revision
+1.3, its 150 MHz grade, and revision 1.4, the 1.2 netlist in a lower
+outline.** 1.2 and 1.3 carry the 1.1 function in the outline, ports, pins
+and pin order of 1.0, so the LEF of either drops into the place of 1.1.
+1.4 keeps the ports, their order and the x positions of the feed and beam
+pins in an outline 83.16 um lower. One uninterrupted `make signoff
+THREADS=8` in a clean clone of commit 2357851 with an empty build folder
+built and signed off every level in turn and printed `SIGNOFF PASS` for
+`chukar_bfn` (1.0, 31 passed), `chukar_bfn_eco` (1.1, 32 passed),
+`chukar_bfn_r1_2` (1.2, 32 passed), `chukar_bfn_r1_3` (1.3, 32 passed)
+and `chukar_bfn_r1_4` (1.4, 32 passed), with every GDS view equal to its
+release record byte for byte. `signoff run signoff/chukar_bfn_r1_4.toml
+--release` on that build printed `SIGNOFF PASS chukar_bfn_r1_4: 32
+passed` (`runs/release_1_4.rst`).
 
 Revision 1.2 is a new implementation of the 1.1 function with a designed
 clock tree, built by its own script from the floorplan (specification,
@@ -55,16 +55,12 @@ lower, 3,191.04 x 631.26 um (2,014,376 um2, 11.6 % less than 1.0), for a chip
 that needs the channelizer and the beam router closer together
 (specification, section 7.4; `runs/r1_4.rst`). The feed and beam pins keep
 their x positions and widths, the north pins move down with the edge and the
-west pins into the lower band in their order. **1.4 is signed off on the
-build of this checkout (`SIGNOFF PASS chukar_bfn_r1_4`) but not yet
-released:** its release record, one uninterrupted `make signoff` of all
-five levels in a clean clone at the final commit, has not been run, so 1.2
-and 1.3 stay the current releases. Its LEF does not drop into the place of
-1.2, since the outline and the north and west pin heights differ
-(integration notes, section 13).
+west pins into the lower band in their order. Its LEF does not drop into
+the place of 1.2, since the outline and the north and west pin heights
+differ (integration notes, section 13).
 
 The run records are `runs/r1_2.rst`, `runs/r1_3.rst` and `runs/r1_4.rst`; the release
-records are `runs/release_1_3.rst`, `runs/release_1_2.rst`,
+records are `runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`,
 `runs/release_1_1.rst` and `runs/release.rst`.
 
 ## Targets and results
@@ -126,8 +122,8 @@ the same database; the table per database, mode and corner for 1.0 is in
 `runs/flow_vs_signoff.rst`. Nothing is pending in `signoff/`.
 
 Revision 1.4 has targets of its own in the lower outline (specification,
-Table 25). Its figures come from the sign-off of the build of commit
-521d8da in the main build folder.
+Table 25). Its figures come from the release run of the clean build of
+commit 2357851, equal to those of the build of commit 521d8da.
 
 | Target of 1.4 | Specification | Revision 1.2 | Revision 1.4 | Status |
 |---|---|---|---|---|
@@ -145,7 +141,7 @@ Table 25). Its figures come from the sign-off of the build of commit
 | Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
 | DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
 | Pins against the 1.0 abstract | x, width and order kept | kept | kept (`make r1-4-check-pins`) | met |
-| Release record from one uninterrupted `make signoff` | at the final commit | made | not run | open |
+| Release record from one uninterrupted `make signoff` | at the final commit | made | made at 2357851 | met |
 
 ## Hand-off views
 
