@@ -31,7 +31,10 @@ The release run ended at 17:50 UTC. The commits after 2357851 add this
 record and change documents, the pictures of the placement maps, three
 report scripts (census trace, placement maps, simulated shift power) and
 two make targets of 1.4 for the simulated shift power. None of them is an
-input of a stage, and ``make signoff`` runs none of them.
+input of a stage, and ``make signoff`` runs none of them. After the clone
+was updated to commit 0bd4b00, which holds every change but the present
+sentence, ``make views eco-views r1-2-views r1-3-views r1-4-views`` in it
+ran no stage: no stamp changed and no tool was started.
 
 2. Verdicts
 ===========
