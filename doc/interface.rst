@@ -339,3 +339,103 @@ internal reset follows ``rst_n``. Every SRAM enable is held low while
 that it is timed against the rising edge at every scan flip-flop, clock gate
 and SRAM enable. The eight chains shift from ``scan_in`` to ``scan_out`` at
 50 MHz. A reset must follow the end of scan mode.
+
+9. Derivative W512
+==================
+
+W512 is a derivative of revision 1.1 for payloads with larger feed
+clusters. Its weight lists hold up to 512 words (2,048 terms), for example
+64 beams of 32-feed clusters. It runs at 137.5 MHz in the outline, ports,
+pin shapes and pin order of release 1.0, and everything in sections 1 to 8
+holds for it except what Table 7 lists.
+
+Table 7. W512 against revision 1.1.
+
+==============================  ==================================  ==================================
+Item                            Revision 1.1                        W512
+==============================  ==================================  ==================================
+Weight list per bank            up to 256 words                     up to 512 words
+WEIGHT header                   word address in [7:0], bit 8        word address in [8:0]
+                                ignored
+CONTROL                         list length 0 to 256 in [8:0]; a    list length 0 to 512 in [9:0]; a
+                                length above 256 is dropped         length above 512 is dropped
+Status beat 4, bits 7:5         revision code 1                     revision code 2
+Longest SWAP hold of the input  16 frames of up to 256 words and    16 frames of up to 512 words and
+                                the pipeline                        the pipeline
+==============================  ==================================  ==================================
+
+The output shift stays in CONTROL bits [20:16], and every other header bit
+that Table 2 does not name is ignored, as in 1.1. A length above 512 or a
+shift above 16 drops the CONTROL packet as a malformed packet, and the
+register keeps its value. The error summary of beat 4 (bit 10) and the
+counters of beats 0 to 3 are those of 1.1.
+
+9.1 Where requests meet
+-----------------------
+
+Table 8 gives the cases of section 5 whose outcome the wider fields change.
+The other cases of Table 6 hold unchanged.
+
+Table 8. Cases that differ from revision 1.1.
+
+=========================================  ===================================================================
+Case                                       Outcome in W512
+=========================================  ===================================================================
+WEIGHT to an address from 256 to 511       The word is written at that address, a word of its own. In 1.1
+                                           bit 8 is ignored and the word overwrites address (address - 256).
+CONTROL with a length from 257 to 512      The length is written. In 1.1 the packet is dropped and counted
+                                           as malformed.
+CONTROL with bit 9 set and [8:0] at or     The length is 512 plus [8:0], above 512 unless [8:0] is 0, and
+below 256                                  the packet is dropped and counted. In 1.1 bit 9 is ignored and the
+                                           length in [8:0] is written.
+CONTROL with a length of 513               Dropped and counted as a malformed packet, the register keeps its
+                                           value.
+List of 512 words                          The frame issues addresses 0 to 511, one a cycle, and its last
+                                           word is address 511.
+WEIGHT, CONTROL or SWAP held after a       Held while frames of the old active bank remain (section 4), for
+SWAP                                       at most 16 frames of up to 512 issue cycles each and the pipeline
+                                           ahead of the feed address stage (section 9.2).
+=========================================  ===================================================================
+
+9.2 SWAP hold
+-------------
+
+With ``beam_out_ready`` held high, a frame of an n-word list issues one word
+a cycle, so it leaves the slots n cycles after its first word issues. A
+WEIGHT, CONTROL or SWAP held after a SWAP therefore waits at most for 16
+frames of the old bank and the three cycles of stages 0 to 2, that is
+16 x 512 + 3 = 8,195 cycles (59.6 us at 137.5 MHz) in W512 against
+16 x 256 + 3 = 4,099 cycles (29.8 us) in 1.1. While it waits,
+``feed_in_ready`` is low. Every cycle in which the output stream stalls the
+sequencer adds to the hold. A chip that must not stall its channelizer this
+long sends a SWAP only when few frames of the old bank are buffered, or
+leaves the WEIGHT and CONTROL packets of the next list until the hold is
+over.
+
+9.3 Throughput
+--------------
+
+Table 9 gives the throughput of the W512 workload, 64 beams of 32-feed
+clusters, beside the 1.0 workload.
+
+Table 9. Throughput with 512-word lists.
+
+=========================================  ======================  ======================
+Quantity                                   64 beams x 32 feeds     48 beams x 12 feeds
+=========================================  ======================  ======================
+Terms per frame                            2,048                   576
+Words and issue cycles per frame           512                     144
+Input cycles per frame                     64                      64
+Cycles allowed per frame at 0.97           527                     148
+Words per cluster                          8                       3
+Credits in use (section 6, estimate)       about 3.1               about 5
+Weight load, 5 beats per word              2,560 cycles            720 cycles
+=========================================  ======================  ======================
+
+Both workloads keep the sequencer busy in every cycle while a frame is
+buffered. The figure is measured as the Chukar-BFN Specification, section
+5.6, defines it: the weight words of the measured frames divided by
+the cycles from the first beam sample of the second frame to the first beam
+sample of the frame after the last one measured, with ``beam_out_ready``
+held high, over at least 16 frames. Each workload must give at least 0.97
+groups per cycle.

@@ -1268,6 +1268,79 @@ and the adder that stays at the centre spreads further in x in a band of
 fewer rows (run record of 1.4, Table 6).
 
 
+7.5 Derivative W512
+-------------------
+
+W512 carries the 1.1 function with weight lists of up to 512 words, for
+payloads with larger feed clusters (64 beams of 32-feed clusters, 2,048
+terms, for example). The four weight SRAMs become
+RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um against 784.48 x
+118.78 um. The block runs at 137.5 MHz in the outline, ports, pin shapes
+and pin order of release 1.0, so its LEF takes the place of 1.2 on the same
+chip, and the top module stays ``chukar_bfn``. The level is
+``chukar_bfn_w512``.
+
+Function
+   The Chukar-BFN Interface, section 9, gives the datasheet of W512: the
+   wider WEIGHT address and CONTROL length, revision code 2 in beat 4, the
+   cases where requests meet that the wider fields change, the longest SWAP
+   hold (8,195 cycles with the output ready, against 4,099 in 1.1) and the
+   throughput of 512-word lists. Everything else is the function of 1.1.
+
+Sources
+   The 1.0 sources are frozen and the 1.1 patches are locked, so the RTL,
+   the reference model, the generated cases and the testbench of W512 are
+   made by two patches of the derivative's own, which make applies to a copy
+   of the sources after the two 1.1 patches. The RTL patch is written from
+   this section and the interface's, and the bench patch from the same
+   sections by another author. Table 26 gives the RTL changes.
+
+Table 26. RTL changes of W512.
+
+=========================  ============================================================
+Module                     Change
+=========================  ============================================================
+``chukar_sram_1p``         Depth parameter of 256 or 512 words, which sets the address
+                           width and selects RM_IHPSG13_1P_256x64_c2_bm_bist or
+                           RM_IHPSG13_1P_512x64_c2_bm_bist
+``chukar_bfn``             Weight list depth of 512 words, passed down, and the wider
+                           address and length nets
+``chukar_ingest``          WEIGHT address from header bits [8:0], CONTROL length from
+                           [9:0], dropped above 512, length registers of 10 bits
+``chukar_weight_seq``      List address counter, last address and length compare of
+                           9 and 10 bits
+``chukar_output``          Revision code 2 in bits 7:5 of beat 4
+=========================  ============================================================
+
+Verification
+   The reference model has a W512 variant with the wider fields and the new
+   revision code, and the cases of the W512 bench are generated from it.
+   The bench compares every output beat with the model. Beside every test
+   of 1.1 at the new widths it covers address 511 and address 256 as a word
+   of its own, list lengths 0, 1, 511 and 512, a length of 513 dropped and
+   counted with the register kept, a SWAP while a 512-word frame is in
+   flight, the revision code in every status packet, and the resets of 1.0
+   in mid-traffic and in the first cycle after each reset ends, on 512-word
+   lists. The command accepts twelve bench runs and the 1.1 bench has
+   twelve, so two of its runs are merged into one that runs both settings
+   in turn, and the W512 workload takes the free place.
+
+Workloads
+   The W512 workload is 64 beams of 32-feed clusters, 512 words and 512
+   issue cycles per frame, measured as in section 5.6 over at least 16
+   frames with the output always ready. A second run measures the 1.0
+   workload. Both print ``FIGURE groups_per_cycle``, no other run prints
+   it, and both must reach 0.97. The W512 workload gives the activity for
+   power, over its measurement window, so that the weight load of 2,560
+   input cycles, about a fifth of the run, is left out. The sign-off
+   configuration names that run and window.
+
+Other checks
+   Mutants and coverage run with the W512 bench on the W512 RTL from the
+   first landing at which the bench passes. The short four-state reset
+   simulation and the scan shift simulation through every chain run on the
+   W512 RTL and database.
+
 8. Integration notes
 ====================
 
