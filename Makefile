@@ -178,6 +178,7 @@ include eco/eco.mk
 include flow/r1_2.mk
 include flow/r1_3.mk
 include flow/r1_4.mk
+include flow/w512.mk
 
 # ============================================================================
 # Flow against sign-off

@@ -1341,6 +1341,201 @@ Other checks
    simulation and the scan shift simulation through every chain run on the
    W512 RTL and database.
 
+Area and outline
+   Table 27 sizes W512 in the frozen outline of 1.0. The weight macros keep
+   their width and grow by 72.56 um, so the macros take 985,476 um2 against
+   757,789 um2 in 1.2, and the starting utilization rises to 63.1 % of the
+   core. A netlist above 63.6 % stops the floorplan stage. The standard
+   cells fill about 35.5 % of the free rows, as in 1.4.
+
+Table 27. Area of W512.
+
+====================================  ===================================  ==============  ==============
+Item                                  Arithmetic                           Derived (um2)   First floorplan
+====================================  ===================================  ==============  ==============
+Weight macros                         4 x 784.48 x 191.34                  600,409         600,409
+Feed macros                           4 x 702.83 x 136.97                  385,067         385,067
+Standard cells after scan             1.2 netlist                          434,511         434,926
+Core                                  3,181.44 x 706.86                    2,248,833       2,248,833
+Starting utilization                  cells and macros over the core       63.1 %          63.16 %
+Band at the weight macros             706.86 - 2 x 191.34                  324.18 um       324.18 um
+Band at the feed macros               706.86 - 2 x 136.97                  432.92 um       432.92 um
+Centre channel                        206.82 - 24.00                       182.82 um       182.82 um
+====================================  ===================================  ==============  ==============
+
+Corridor
+   The frozen pins put ``clk`` and ``scan_in[7:0]`` at y = 580.8 to
+   587.7 um on the west edge, which the north-west weight macro (y = 519.3
+   to 710.6 um) would face at 4.8 um. The west half of both rows (W0, F0,
+   W2 and F2) therefore stands 24.00 um (50 sites) east of the core edge,
+   and the rows between the core edge and the keep-out of W0 and W2 form a
+   corridor of 21.60 um (45 sites). It must hold the nine wires from the
+   pins to the band, about 70 um south, which take 9 of the 45 vertical
+   tracks of Metal2 or Metal4 at 0.48 um, and the first stage of the clock
+   feeder, a sg13g2_buf_16 of 12.00 um that the tree places 8 um east of the
+   pin. The TopMetal1 stripe at x = 12.6 um crosses the corridor with its
+   via stacks to the rails, which block about 8 tracks of each layer below.
+   That leaves about 28 tracks and 4.8 um of row on each side of the buffer,
+   so 50 sites is the smallest offset on the site grid with room for a
+   repair buffer on a scan input beside the feeder. The centre channel
+   narrows to 182.82 um, and the north and south pins (x = 1,575.7 to
+   1,615.3 um) stay more than 60 um inside it. The east half keeps the x
+   positions of 1.0.
+
+Density
+   The lost rows lie over the weight macros, in columns 0 to 3 and 12 to 15
+   of sixteen. Table 28 gives the density of each column of the 1.2
+   placement, the same cells over the free rows of W512, and the first W512
+   placement. Columns 3 and 12 held 33.0 and 40.1 % in 1.2 and would reach
+   48.0 and 56.9 % in the shorter end band, at or above the placer's cap of
+   0.50, with lanes 0 and 3 over those macros (x = 658 and 2,489 um in the
+   1.2 placement). Unlike 1.4, where the lanes moved outward into empty
+   ends, the ends of W512 are the narrowest part of the band, so the lanes
+   have to stay at or move inward of their 1.2 places, towards the taller
+   band at the feed macros, and the cells of the end columns must spread
+   inward. The first placement did this by itself: columns 3 and 12 came to
+   43.7 and 42.8 %, the peak column is 47.0 %, and lanes 0 and 3 stand at
+   x = 615 and 2,517 um, within 45 um of their 1.2 places. The lane products
+   read +0.241 ns at placement against +0.035 ns for 1.2, so no region or
+   blockage is used.
+
+Table 28. Density by column, percent of the free rows.
+
+==========================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Placement                   0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15
+==========================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+1.2                         3.7   6.9   25.7  33.0  39.7  43.6  46.7  38.8  35.8  43.1  44.9  43.8  40.1  22.9  6.8   3.8
+1.2 cells in W512 rows      4.8   10.1  37.5  48.0  40.5  43.6  46.7  41.3  35.8  43.1  44.9  43.8  56.9  33.4  9.9   5.5
+W512, first placement       4.5   15.0  36.6  43.7  43.0  43.3  47.0  41.1  37.4  44.8  44.4  43.6  42.8  37.3  13.9  5.8
+==========================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+Grid
+   The TopMetal1 stripes keep the pitch and offset of 1.0, and the Metal5
+   straps over the SRAM rows are made by query over both macro kinds, so
+   the taller weight macros get their straps without a setting. The static
+   drop is fed from the chip's TopMetal2 strap set of 1.0 (VDD at
+   y = 25 + 100 n um, VSS at 75 + 100 n um, n = 0 to 6), since the outline
+   is that of 1.0.
+
+Timing census
+   The 512x64 macro takes 6.42 ns at slow from clock to ``A_DOUT`` against
+   5.15 ns (Liberty, smallest slew and load), 1.27 ns more, or about
+   1.33 ns with the 5 % derate. The read margin of the 1.0 budget, 1.8 ns,
+   was set for the feed macro's 5.34 ns; with the weight macro's own time it
+   gives 1.99 ns in 1.2 and 0.66 ns in W512. Table 29 gives every class
+   whose slack the new macro, the corridor or the shorter end band changes,
+   with its figure at the 1.2 sign-off, from ``scripts/census_w512.tcl`` on
+   the final 1.2 database with the views' SPEF (worst setup +0.1277 ns and
+   hold +0.0504 ns, equal to sign-off). The table also names the cells that
+   placement can spread along the strip and where repair buffered long nets
+   in 1.2, the two causes traced in 1.4.
+
+Table 29. Path classes of 1.2 that W512 changes, ``func`` mode, setup at
+slow (hold at fast).
+
+==================  ================================  ===============  =============  ========================================
+Class               1.2 sign-off                      Expected in      Lever below    Spreading and repair in 1.2
+                                                      W512             +0.15 ns
+==================  ================================  ===============  =============  ========================================
+Weight read         +1.843 ns north, +1.799 ns south  +0.51, +0.47 ns  Weight SRAM    None: the capture registers sit within
+(``A_DOUT`` to      (feed read +1.728, +1.697 ns)                      advance, at    19 um of the pins along the macro edge
+capture)                                                               most 0.17 ns
+Weight address and  +2.056 ns north, +2.999 ns        +2.1, +3.0 ns    Not needed     One register set per row at the centre;
+enable (stage 0)    south, hold +0.560, +0.472 ns                                     the shared ``A_REN`` inverter sits by W1,
+                                                                                      so the path to W0 runs 4,023 um through
+                                                                                      four repair buffers
+WEIGHT write        ``A_DIN`` +5.464, +5.478 ns,      +5.4 ns, hold    Not needed     ``weight_word`` spreads along the north
+                    hold +0.052, +0.060 ns, load of   +0.05 ns, load                  edge of the band; its load enable runs
+                    ``weight_word`` +1.739 ns         +1.7 ns                         900 um west through three repair
+                                                                                      buffers
+Weight capture to   +4.809 ns (capture), +2.310 ns    +4.8, +2.3 ns    Not needed     Delay registers spread from x = 350 to
+delay registers     (stage-2 bank bit)                                                2,843 um; the bank bit passes five
+                                                                                      ``buf_1``
+Delay registers to  +5.695 ns                         +5.7 ns          Not needed     Direct wire of 421 um
+the lanes
+List counter and    +2.656 ns (counter), +1.109 ns    +2.6, +1.0,      Not needed     Compact at x = 1,135 to 1,347 um; the
+length compare      (``head_*``), +1.133 ns           +1.1 ns                         credit path reaches the east capture
+                    (credits)                                                         registers (bit 126)
+Lane products       +0.128 ns                         +0.13 ns         Density of     Lane 2 spans x = 1,402 to 2,128 um with
+                                                                       the lanes at   three repair buffers
+                                                                       placement
+Tree sum            +0.448 ns                         +0.45 ns         Term           ``term`` sits with lanes 0 and 1; one
+                                                                       registers      unbuffered net of 727 um
+                                                                       and adder
+                                                                       together
+Accumulator, loop   +0.950, +0.909 ns                 +0.95, +0.91 ns  Not needed     Within x = 1,534 to 1,659 um
+``beam_out_ready``  +0.204 ns, hold +0.122 ns         +0.20 ns         Output unit    Four repair buffers within 52 um
+                                                                       compact at
+                                                                       the channel
+Feed address        +0.335 ns north, +0.392 ns        +0.33, +0.39 ns  Local copy of  The feed-index select sits by the west
+(stage-2 bank bit)  south                                              the bank bit   capture registers, five repair buffers
+==================  ================================  ===============  =============  ========================================
+
+   The weight read is the only class whose figure falls by more than
+   0.05 ns. The capture registers move 72.56 um with the macro edges, which
+   leaves their paths unchanged, and the weight read keeps about 0.47 ns,
+   so the extra advance stays in reserve. The WEIGHT write, the weight
+   capture and the list classes gain one address or length bit and end
+   closer to the band centre by the taller macros, within 0.05 ns either
+   way. The corridor lengthens only the feeder and the scan inputs, whose
+   shift paths keep more than 2 ns. The classes of the 1.4 census hardly
+   depend on the end band, and their risk is the spreading of their own
+   cells, which the first placement did not increase (Table 28).
+
+Clock
+   The 1.2 tree script builds the tree from the floorplan by query. The
+   feeder starts at the same pin, so its first stage stands in the corridor
+   and its wire runs about 70 um south in the corridor before it turns east
+   at the band, which adds about 0.02 ns to every arrival. The weight SRAM
+   clock pins move 72.56 um towards the band centre and are reached by the
+   same SRAM branch as the feed macros. The weight advance trades the read
+   against the address and enable setup one for one: at the 1.2 advance of
+   0.79 ns the read keeps about 0.47 ns and stage 0 about 2.06 ns. The SRAM
+   branch reaches the ends at about 1.23 ns and the mean register arrival
+   may not pass 2.186 ns, so the advance cannot exceed about 0.95 ns and
+   could buy the read at most 0.17 ns. The tree therefore keeps one advance
+   for both macro kinds, 0.70 ns within 0.06 ns at the tree stage. The mean
+   register arrival must stay within 0.10 ns of 1.2's 2.086 ns at slow with
+   the sg13g2_buf_4 drive, so that the chip's clock balance holds.
+
+Each idea is judged at placement (density by column, global-route
+congestion, slack at slow on the flow's estimate by class) and at the tree
+stage. A database is routed only with no global-route overflow and timing
+after the tree within about 0.1 ns of zero at slow, allowing for the
+estimate's known offset to extraction.
+
+Table 30 gives the targets of W512 beside the 1.2 figures from the sign-off
+of the build of commit 33c8922.
+
+Table 30. Targets of W512.
+
+==============================================  ===============================  ================================
+Figure                                          W512                             Revision 1.2
+==============================================  ===============================  ================================
+Setup and hold slack with 5 % OCV, both modes,  at least 0 ns                    setup +0.128 ns, hold +0.050 ns
+three corners, ports at their budgets
+Functional setup slack, slow                    at least +0.05 ns                +0.128 ns
+Die area                                        at most 2,279,800 um2            2,279,743 um2
+Outline, ports, pin shapes and order            those of release 1.0             those of release 1.0
+Starting utilization                            63.1 % within 0.5                53.02 %
+Total power at the W512 workload, typical       at most 70.0 mW                  60.99 mW (1.0 workload)
+Clock network power at the W512 workload        at most 8.5 mW                   7.58 mW (1.0 workload)
+Mean register clock arrival, slow, buf_4 drive  1.986 to 2.186 ns                2.086 ns
+Latest minus earliest register arrival, slow    at most 0.40 ns                  0.385 ns
+Static drop per rail                            at most 3 %                      0.095 %
+Sustained groups per cycle, both workloads      at least 0.97                    1.000
+Placed cells                                    at most 62,000                   30,601
+Slew, capacitance and fanout violations         none                             none
+==============================================  ===============================  ================================
+
+The power bound follows from the macros. A read of the 512x64 macro takes
+68.90 pJ at typical against 49.63 pJ, and each word reads two weight
+macros, so the macros draw about 27.8 mW at the W512 workload against
+23.24 mW, and 1.2's logic and clock scaled to the W512 issue rate give
+65.6 to 67.7 mW in total. The bound is 5 % above the middle of that range.
+A target that three different attempts miss stays open with its best
+figure and its cause, and W512 is then not released.
+
 8. Integration notes
 ====================
 

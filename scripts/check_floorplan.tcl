@@ -11,6 +11,7 @@ set utilization_window    0.5
 set target_aspect         4.5
 set aspect_window         0.3
 set channel_floor        80.0
+set target_west_offset    0.0
 set signal_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set chain_count           8
 
@@ -44,6 +45,11 @@ verdict [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
     [format "settings: core aspect ratio %.2f within %.1f of %.1f" $aspect $aspect_window $target_aspect]
 verdict [expr {$floorplan_channel_min >= $channel_floor}] \
     "settings: channel width $floorplan_channel_min um at least $channel_floor um"
+set west_offset [expr {[info exists floorplan_west_offset] ? $floorplan_west_offset : 0.0}]
+if {[info exists floorplan_west_offset] || $target_west_offset != 0.0} {
+    verdict [expr {abs($west_offset - $target_west_offset) < 1e-6}] \
+        [format "settings: west offset %.2f um is the target %.2f um" $west_offset $target_west_offset]
+}
 verdict [expr {$floorplan_north_orient eq "R0" && $floorplan_south_orient eq "MX"}] \
     "settings: north row $floorplan_north_orient, south row $floorplan_south_orient (R0 and MX)"
 verdict [expr {$pin_layer_north_south eq "Metal4" && $pin_layer_west eq "Metal3"}] \
@@ -154,10 +160,14 @@ foreach row {north south} {
         [format "%s channel %.2f um at least %.1f um" $row $channel $channel_floor]
     set channel_x($row) [list [$west_feed xMax] [$east_feed xMin]]
 
-    set west_end [[lindex $members 0 2] getBBox]
+    set west_macro($row) [lindex $members 0 2]
+    set west_end [$west_macro($row) getBBox]
     set east_end [[lindex $members 3 2] getBBox]
-    verdict [expr {[$west_end xMin] == [$core xMin] && [$east_end xMax] == [$core xMax]}] \
-        "$row row reaches both core ends"
+    set west_lx  [expr {[$core xMin] + round($west_offset * $dbu)}]
+    verdict [expr {[$west_end xMin] == $west_lx && [$east_end xMax] == [$core xMax]}] \
+        [expr {$west_offset == 0.0 ? "$row row reaches both core ends" :
+            [format "%s row starts %.2f um east of the core's west edge (%.2f um wanted) and ends at its east edge" \
+                $row [microns [expr {[$west_end xMin] - [$core xMin]}]] $west_offset]}]
 }
 
 # Keep-outs
@@ -180,6 +190,97 @@ verdict [expr {[llength $intruders] == 0}] \
     "no cell inside a macro keep-out ([llength $intruders] found[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}])"
 
 # ============================================================================
+# West corridor
+# ============================================================================
+# Row indices from the core's south edge over a span of y
+proc row_indices {ly uy} {
+    global core row_height
+    return [list [expr {($ly - [$core yMin]) / $row_height}] [expr {($uy - 1 - [$core yMin]) / $row_height}]]
+}
+
+if {$west_offset > 0.0} {
+    set core_site NULL
+    foreach row [$block getRows] {
+        if {[[$row getSite] getClass] eq "CORE"} {
+            set core_site [$row getSite]
+            break
+        }
+    }
+    if {$core_site eq "NULL"} {
+        puts "FAIL  no row of core sites"
+        exit 1
+    }
+    set row_height [$core_site getHeight]
+    set site_width [$core_site getWidth]
+
+    set offset_dbu  [expr {round($west_offset * $dbu)}]
+    set corridor_ux [expr {[$core xMin] + $offset_dbu - $halo_x}]
+    set corridor_width [microns [expr {$corridor_ux - [$core xMin]}]]
+    verdict [expr {$offset_dbu % $site_width == 0}] \
+        [format "west offset %.2f um on the site grid (%.2f sites of %.2f um)" \
+            $west_offset [expr {double($offset_dbu) / $site_width}] [microns $site_width]]
+
+    # Rows that start at the core's west edge, by index, with their east end
+    set corridor_rows [dict create]
+    foreach row [$block getRows] {
+        if {[[$row getSite] getClass] ne "CORE"} continue
+        set box [$row getBBox]
+        if {[$box xMin] != [$core xMin] || ([$box yMin] - [$core yMin]) % $row_height != 0} continue
+        dict set corridor_rows [expr {([$box yMin] - [$core yMin]) / $row_height}] [$box xMax]
+    }
+
+    foreach row {north south} {
+        if {![info exists west_macro($row)]} {
+            verdict 0 "$row corridor: no west macro in the row"
+            continue
+        }
+        set box [$west_macro($row) getBBox]
+        set keep_lx [expr {[$box xMin] - $halo_x}]
+        lassign [row_indices [$box yMin] [$box yMax]] first last
+        set missing {}
+        set overrun {}
+        set narrowest {}
+        for {set index $first} {$index <= $last} {incr index} {
+            if {![dict exists $corridor_rows $index]} {
+                lappend missing $index
+                continue
+            }
+            set row_ux [dict get $corridor_rows $index]
+            if {$row_ux > $keep_lx} {
+                lappend overrun $index
+            }
+            if {$narrowest eq "" || $row_ux < $narrowest} {
+                set narrowest $row_ux
+            }
+        }
+        set width [expr {$narrowest eq "" ? 0.0 : [microns [expr {$narrowest - [$core xMin]}]]}]
+        set faults {}
+        if {[llength $missing]} {
+            lappend faults "rows missing: [llength $missing] ([lrange $missing 0 4])"
+        }
+        if {[llength $overrun]} {
+            lappend faults "rows into the keep-out: [llength $overrun] ([lrange $overrun 0 4])"
+        }
+        if {$width < $corridor_width - 1e-6} {
+            lappend faults "narrower than the target"
+        }
+        verdict [expr {[llength $faults] == 0}] \
+            [format "%s corridor beside %s: rows %d to %d, %.2f um at the narrowest, at least %.2f um%s" \
+                $row [$west_macro($row) getName] $first $last $width $corridor_width \
+                [expr {[llength $faults] ? ": [join $faults {, }]" : ""}]]
+    }
+
+    set blocking {}
+    foreach macro $macros {
+        if {[[$macro getBBox] xMin] - $halo_x < $corridor_ux} {
+            lappend blocking [$macro getName]
+        }
+    }
+    verdict [expr {[llength $blocking] == 0}] \
+        "no macro or keep-out in the corridor ([llength $blocking] found[expr {[llength $blocking] ? ": $blocking" : ""}])"
+}
+
+# ============================================================================
 # Pins
 # ============================================================================
 proc pin_side {bterm} {
@@ -198,6 +299,7 @@ set west_ly [expr {[$core yMin] + $weight_height + $halo_y}]
 set west_uy [expr {[$core yMax] - $weight_height - $halo_y}]
 
 set pin_count 0
+set corridor_pins 0
 set unplaceable {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -226,6 +328,19 @@ foreach bterm [$block getBTerms] {
     if {$ok && $want_side eq "west"} {
         set ok [expr {[$shape yMin] >= $west_ly && [$shape yMax] <= $west_uy}]
     }
+
+    # Above or below the band, a west pin must face corridor rows
+    if {!$ok && $want_side eq "west" && $side eq "west" && $layer eq $want_layer && $west_offset > 0.0 &&
+        [$shape yMin] >= [$core yMin] && [$shape yMax] <= [$core yMax]} {
+        lassign [row_indices [$shape yMin] [$shape yMax]] first last
+        set ok 1
+        for {set index $first} {$index <= $last} {incr index} {
+            if {![dict exists $corridor_rows $index] || [dict get $corridor_rows $index] < $corridor_ux} {
+                set ok 0
+            }
+        }
+        incr corridor_pins $ok
+    }
     if {$ok && $want_side in {north south}} {
         if {![info exists channel_x($want_side)]} {
             lappend unplaceable $name
@@ -235,13 +350,17 @@ foreach bterm [$block getBTerms] {
         set ok [expr {[$shape xMin] >= $channel_lx && [$shape xMax] <= $channel_ux}]
     }
     if {!$ok} {
-        verdict 0 "pin $name on $side $layer, wanted $want_side $want_layer[expr {$want_side ne "west" ? " within the channel" : " within the band"}]"
+        set within [expr {$want_side ne "west" ? "the channel" : ($west_offset > 0.0 ? "the band or facing the corridor" : "the band")}]
+        verdict 0 "pin $name on $side $layer, wanted $want_side $want_layer within $within"
     }
 }
 if {[llength $unplaceable]} {
     verdict 0 "[llength $unplaceable] pins face a macro row without a channel"
 }
 verdict 1 "$pin_count signal pins checked for side, layer, channel and band"
+if {$west_offset > 0.0} {
+    verdict 1 "$corridor_pins west pins above or below the band face the corridor"
+}
 
 # ============================================================================
 # Layers

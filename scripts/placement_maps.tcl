@@ -144,6 +144,10 @@ class_slack "beam_out_ready" -from [get_ports beam_out_ready]
 class_slack "feed inputs" -from [get_ports feed_in_*]
 class_slack "into SRAMs" -to [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 class_slack "out of SRAMs" -from [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+class_slack "weight read" -from [get_cells -filter "ref_name == $weight_master"]
+class_slack "into weight SRAMs" -to [get_cells -filter "ref_name == $weight_master"]
+class_slack "tree sum" -to [get_pins -hierarchical *addend*_reg*/D]
+class_slack "weight delay to lanes" -to [get_pins -hierarchical *weight_?_held*_reg*/D]
 
 # ============================================================================
 # Trial global route
