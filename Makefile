@@ -66,11 +66,13 @@ all: place
 # The stamp lines also run under make -n, so that -n lists only real work.
 STAMPS := $(BUILD)/stamps
 
+# The scratch file carries the shell's process number, since levels that
+# build side by side read the stamps of the shared copies at once.
 define stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	+@mkdir -p $$(@D)
-	+@sha256sum $(2) > $$@.tmp
-	+@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "stamp: $(1) inputs changed"; fi
+	+@sha256sum $(2) > $$@.$$$$$$$$.tmp
+	+@if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 FORCE:
@@ -155,22 +157,45 @@ scan-check: $(BUILD)/3_place.odb
 	        --case tests/cases/scan_$$c.txt --expect-fail --threads 4 || exit 1; \
 	done
 
-# The landing checks, each run even when an earlier one fails
+# The landing checks, each run even when an earlier one fails. The W512
+# steps run beside the others, each list in turn, to keep CI near 20 minutes.
 CI_STEPS = model-test cases-check function mutants reset-check place check-floorplan check-floorplan-case \
            check-outline-case \
            scan-check signoff-early eco-model-test eco-function r1-2-function r1-3-function \
            r1-4-check-floorplan r1-4-check-floorplan-case r1-4-check-pins r1-4-check-pins-case r1-4-signoff-early \
            r1-4-function tools tools-case
+CI_W512_STEPS = w512-model-test w512-reset-check w512-function w512-mutants w512-place w512-check-floorplan \
+                w512-check-floorplan-case w512-signoff-early
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+.PHONY: ci-main ci-w512
+
+define ci_steps
+	@passed=0; failed=0; : > $(2); \
+	for step in $(1); do \
+	    echo "=== $$step" >> $(2); \
+	    if $(MAKE) --no-print-directory $$step >> $(2) 2>&1; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: step $$step failed" >> $(2); fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "ci: $$passed passed, $$failed failed" >> $(2)
+endef
+
+ci-main:
+	$(call ci_steps,$(CI_STEPS),build/ci/main.log)
+
+ci-w512:
+	$(call ci_steps,$(CI_W512_STEPS),build/ci/w512.log)
+
+# A list that stopped without its summary line counts as failed.
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j 2 ci-main ci-w512; \
+	cat build/ci/main.log build/ci/w512.log; \
+	grep -h "^ci: step .* failed$$" build/ci/main.log build/ci/w512.log; \
+	for log in build/ci/main.log build/ci/w512.log; do \
+	    grep -q "^ci: [0-9]* passed, [0-9]* failed$$" $$log || { echo "ci: $$log has no summary"; exit 1; }; \
+	done; \
+	awk '/^ci: [0-9]+ passed, [0-9]+ failed$$/ { passed += $$2; failed += $$4 } \
+	    END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 ? 1 : 0) }' build/ci/main.log build/ci/w512.log
 
 include flow/backend.mk
 include flow/views.mk
@@ -222,19 +247,57 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 # ============================================================================
 # The whole build from a clean checkout with its views, the project's own
 # checks on the final database and the views, then the sign-off command.
-# Release 1.0, then revision 1.1 by its ECO on the 1.0 database, then
-# revision 1.2 from the patched RTL, revision 1.3, the 150 MHz grade, and
-# revision 1.4 in the lower outline.
-# Every tool is checked before the first stage.
+# Release 1.0 comes first, with revision 1.1 by its ECO on the 1.0
+# database. Revisions 1.2, 1.3 and 1.4 and derivative W512 build their own
+# databases beside it, and their sign-off waits for 1.0, whose database
+# their frozen checks read. Every tool runs at its level's pinned thread
+# count, so the release checksums hold whichever levels run at once.
+# Every tool is checked before the first stage, and the shared source
+# copies are made before the levels start.
+SIGNOFF_JOBS ?= 3
+
+.PHONY: signoff-levels level-1-0 level-1-2 level-1-3 level-1-4 level-w512 \
+        level-1-0-views level-1-2-views level-1-3-views level-1-4-views level-w512-views
+
 signoff: tools
+	$(MAKE) --no-print-directory eco-copy w512-copy
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-levels
+
+signoff-levels: level-1-0 level-1-2 level-1-3 level-1-4 level-w512
+
+level-1-0-views:
 	$(MAKE) --no-print-directory views
+
+level-1-2-views:
+	$(MAKE) --no-print-directory r1-2-views
+
+level-1-3-views:
+	$(MAKE) --no-print-directory r1-3-views
+
+level-1-4-views:
+	$(MAKE) --no-print-directory r1-4-views
+
+level-w512-views:
+	$(MAKE) --no-print-directory w512-views
+
+level-1-0: level-1-0-views
 	$(MAKE) --no-print-directory reset-check check-floorplan check-views check-views-cases
-	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/$(FINAL).odb --chains $(BUILD)/scan_chains.txt --threads 4
+	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/$(FINAL).odb --chains $(BUILD)/scan_chains.txt --threads 4 \
+	    --work $(BUILD)/scan_shift
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory eco-signoff
+
+level-1-2: level-1-2-views level-1-0
 	$(MAKE) --no-print-directory r1-2-signoff
+
+level-1-3: level-1-3-views level-1-0
 	$(MAKE) --no-print-directory r1-3-signoff
+
+level-1-4: level-1-4-views level-1-0
 	$(MAKE) --no-print-directory r1-4-signoff
+
+level-w512: level-w512-views level-1-0
+	$(MAKE) --no-print-directory w512-signoff
 
 # ============================================================================
 # Tools

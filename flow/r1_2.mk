@@ -99,7 +99,8 @@ $(R12_SIGNOFF)/report.json:
 # ============================================================================
 r1-2-signoff: r1-2-views
 	$(R12_MAKE) check-floorplan check-views
-	$(PYTHON) tests/scan/run_shift.py --odb $(R12)/$(R12_FINAL).odb --chains $(R12)/scan_chains.txt --threads 4
+	$(PYTHON) tests/scan/run_shift.py --odb $(R12)/$(R12_FINAL).odb --chains $(R12)/scan_chains.txt --threads 4 \
+	    --work $(R12)/scan_shift
 	signoff run $(R12_CONFIG) -j $(THREADS) --out $(R12_SIGNOFF)
 	$(MAKE) --no-print-directory r1-2-clock-figures
 

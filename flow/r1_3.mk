@@ -48,7 +48,8 @@ r1-3-views-commit: r1-3-views
 # ============================================================================
 r1-3-signoff: r1-3-views
 	$(R13_MAKE) check-floorplan check-views
-	$(PYTHON) tests/scan/run_shift.py --odb $(R13)/$(R13_FINAL).odb --chains $(R13)/scan_chains.txt --threads 4
+	$(PYTHON) tests/scan/run_shift.py --odb $(R13)/$(R13_FINAL).odb --chains $(R13)/scan_chains.txt --threads 4 \
+	    --work $(R13)/scan_shift
 	signoff run $(R13_CONFIG) -j $(THREADS) --out $(R13_SIGNOFF)
 	$(MAKE) --no-print-directory r1-3-figures
 

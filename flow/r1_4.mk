@@ -130,7 +130,8 @@ r1-4-function:
 
 r1-4-signoff: r1-4-views
 	$(MAKE) --no-print-directory r1-4-check-floorplan r1-4-check-pins
-	$(PYTHON) tests/scan/run_shift.py --odb $(R14)/$(R14_FINAL).odb --chains $(R14)/scan_chains.txt --threads 4
+	$(PYTHON) tests/scan/run_shift.py --odb $(R14)/$(R14_FINAL).odb --chains $(R14)/scan_chains.txt --threads 4 \
+	    --work $(R14)/scan_shift
 	signoff run $(R14_CONFIG) -j $(THREADS) --out $(R14_SIGNOFF)
 	$(MAKE) --no-print-directory r1-4-figures
 

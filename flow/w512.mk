@@ -20,14 +20,15 @@ W512_MAKE    = $(MAKE) --no-print-directory BUILD=$(W512) RTL_FILES="$(W512_RTL)
 
 .PHONY: w512-copy w512-model-test w512-function w512-reset-check w512-synth w512-floorplan w512-place w512-cts \
         w512-route w512-final w512-views w512-check-floorplan w512-check-floorplan-case \
-        w512-maps w512-map-pictures w512-census
+        w512-maps w512-map-pictures w512-census w512-views-commit w512-pictures \
+        w512-power-sources w512-signoff-early w512-mutants w512-signoff w512-figures w512-census-final
 
 # The copy keeps its stamps in the level's folder.
 define w512_stamp
 $(W512_STAMPS)/$(1).sha256: $(2) FORCE
 	+@mkdir -p $$(@D)
-	+@sha256sum $(2) > $$@.tmp
-	+@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; echo "stamp: $(1) inputs changed"; fi
+	+@sha256sum $(2) > $$@.$$$$$$$$.tmp
+	+@if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 # ============================================================================
@@ -144,3 +145,110 @@ w512-census:
 	        > $(R12)/census_w512/$$corner.log || exit 1; \
 	done
 	cat $(R12)/census_w512/census_w512_slow.txt $(R12)/census_w512/census_w512_fast.txt
+
+# ============================================================================
+# Views
+# ============================================================================
+w512-views-commit: w512-views
+	@mkdir -p views/w512
+	cp $(W512)/views/$(DESIGN).lef $(W512)/views/$(DESIGN)_*.sdc $(W512)/views/$(DESIGN)_*.lib views/w512/
+
+w512-pictures: $(W512)/copy.done
+	$(W512_MAKE) pictures
+
+# ============================================================================
+# Static drop feed points
+# ============================================================================
+w512-power-sources: w512-floorplan
+	DATABASE=$(W512)/2_floorplan.odb OUTPUT=signoff/$(DESIGN)_w512_power.toml \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/power_sources.tcl
+
+# ============================================================================
+# Sign-off of W512
+# ============================================================================
+W512_SIGNOFF := build/signoff/$(DESIGN)_w512
+
+w512-signoff-early: w512-place
+	signoff run $(W512_CONFIG) --early $(W512)/3_place.odb -j $(THREADS) --out build/signoff_early_w512
+
+w512-mutants: $(W512)/copy.done
+	signoff run $(W512_CONFIG) --only coverage,mutants -j $(THREADS) --out build/ci/w512_mutants
+
+w512-signoff: w512-views
+	$(MAKE) --no-print-directory w512-check-floorplan w512-model-test w512-reset-check
+	$(PYTHON) tests/scan/run_shift.py --odb $(W512)/$(W512_FINAL).odb --chains $(W512)/scan_chains.txt --threads 4 \
+	    --work $(W512)/scan_shift
+	signoff run $(W512_CONFIG) -j $(THREADS) --out $(W512_SIGNOFF)
+
+# ============================================================================
+# Figures of the integration notes
+# ============================================================================
+# Clock insertion and vectorless power at each corner on the views' SPEF,
+# the views' own clock reports, the clock network by part with sign-off's
+# parasitics at both workloads, the tree at its stage, the largest change
+# of each timing model against revision 1.2, and the sign-off power at the
+# 1.0 workload from a copy of the configuration that names that run.
+W512_FIGURES  := runs/w512_figures.txt
+W512_FIG_DIR  := $(W512)/figures
+W512_FIG_ENV   = DATABASE=$(W512)/$(W512_FINAL).odb CHAINS=$(W512)/scan_chains.txt THREADS=4 LEVEL_SETTINGS=flow/w512/settings.tcl
+W512_SHARED    = openroad -exit -no_init -no_splash -threads 4
+W512_POWER_1_0 := build/signoff/$(DESIGN)_w512_workload_1_0
+
+w512-figures: $(W512_SIGNOFF)/report.json
+	@mkdir -p $(W512_FIG_DIR)
+	sed -e 's/^name = "$(DESIGN)_w512"$$/name = "$(DESIGN)_w512_workload_1_0"/' \
+	    -e 's/^workload = "test=workload_w512"$$/workload = "test=workload"/' $(W512_CONFIG) > $(W512)/power_1_0.toml
+	test $$(diff $(W512_CONFIG) $(W512)/power_1_0.toml | grep -c '^>') -eq 2
+	signoff run $(W512)/power_1_0.toml --only power -j $(THREADS) --out $(W512_POWER_1_0)
+	for corner in slow typ fast; do \
+	    $(W512_FIG_ENV) CORNER=$$corner SPEF=$(W512)/views/$(DESIGN)_$$corner.spef \
+	        $(W512_SHARED) scripts/integration_figures.tcl > $(W512_FIG_DIR)/integration_$$corner.log || exit 1; \
+	done
+	for run in $(W512_SIGNOFF) $(W512_POWER_1_0); do \
+	    $(W512_FIG_ENV) CORNER=typ SPEF=$(W512_SIGNOFF)/parasitics/typ_1p20V_25C.spef ACTIVITY=$$run/activity/activity.tcl \
+	        $(W512_SHARED) scripts/clock_figures.tcl > $(W512_FIG_DIR)/clock_typ_$$(basename $$run).log || exit 1; \
+	done
+	DATABASE=$(W512)/4_cts.odb CORNER=slow LEVEL_SETTINGS=flow/w512/settings.tcl $(W512_SHARED) scripts/clock_figures.tcl \
+	    > $(W512_FIG_DIR)/cts_slow.log
+	for mode in func shift; do for corner in slow typ fast; do \
+	    $(PYTHON) scripts/liberty_difference.py \
+	        --pair views/revision_1_2/$(DESIGN)_$${mode}_$$corner.lib=$(W512)/views/$(DESIGN)_$${mode}_$$corner.lib \
+	        > $(W512_FIG_DIR)/liberty_$${mode}_$$corner.log || exit 1; \
+	done; done
+	{ echo "Figures of W512 (generated by make w512-figures; do not edit)"; \
+	  echo "run: commit $$(git rev-parse --short HEAD), $$(date -u +%F), build folder $(W512) of the checkout"; \
+	  for corner in slow typ fast; do \
+	      echo; echo "== integration, $$corner"; \
+	      grep -E '^(clock|power) ' $(W512_FIG_DIR)/integration_$$corner.log || exit 1; \
+	  done; \
+	  for corner in slow typ fast; do \
+	      echo; echo "== clock insertion of the views, 0.15 ns slew and no driver, $$corner"; \
+	      cat $(W512)/views/reports/clock_func_$$corner.rpt || exit 1; \
+	  done; \
+	  echo; echo "== sign-off power at the 1.0 workload, typical"; \
+	  grep -oE '"(power_mw|clock_power_mw)": [-0-9.e+]+' $(W512_POWER_1_0)/report.json || exit 1; \
+	  for run in $(W512_SIGNOFF) $(W512_POWER_1_0); do \
+	      echo; echo "== clock network, typical, sign-off parasitics, activity of $$run"; \
+	      grep -E '^(figures|tree|arrival|power) ' $(W512_FIG_DIR)/clock_typ_$$(basename $$run).log || exit 1; \
+	  done; \
+	  echo; echo "== tree at its stage, slow, flow estimate"; \
+	  grep -E '^(figures|tree|arrival) ' $(W512_FIG_DIR)/cts_slow.log || exit 1; \
+	  for mode in func shift; do for corner in slow typ fast; do \
+	      echo; echo "== timing model change from 1.2, $$mode $$corner"; cat $(W512_FIG_DIR)/liberty_$${mode}_$$corner.log; \
+	  done; done; \
+	} > $(W512_FIGURES).tmp
+	mv $(W512_FIGURES).tmp $(W512_FIGURES)
+	cat $(W512_FIGURES)
+
+$(W512_SIGNOFF)/report.json:
+	@echo "run make w512-signoff first"; exit 1
+
+# The path classes at sign-off against the same classes of 1.2
+w512-census-final: $(W512_SIGNOFF)/report.json
+	@mkdir -p $(W512)/census_final
+	for corner in slow fast; do \
+	    DATABASE=$(W512)/$(W512_FINAL).odb SPEF=$(W512)/views/$(DESIGN)_$$corner.spef REPORT=$(W512_SIGNOFF)/report.json \
+	    LEVEL_SETTINGS=flow/w512/settings.tcl CORNER=$$corner OUT_DIR=$(W512)/census_final \
+	        $(W512_SHARED) scripts/census_w512.tcl > $(W512)/census_final/$$corner.log || exit 1; \
+	done
+	cat $(W512)/census_final/census_w512_slow.txt $(W512)/census_final/census_w512_fast.txt

@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/backend_settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+}
 proc setting {name default} {
     expr {[info exists ::env($name)] ? $::env($name) : $default}
 }

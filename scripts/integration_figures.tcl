@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/backend_settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+}
 set database $::env(DATABASE)
 set corner   $::env(CORNER)
 set chains   $::env(CHAINS)
