@@ -71,8 +71,8 @@ STAMPS := $(BUILD)/stamps
 define stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	+@mkdir -p $$(@D)
-	+@sha256sum $(2) > $$@.$$$$$$$$.tmp
-	+@if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
+	+@sha256sum $(2) > $$@.$$$$$$$$.tmp; \
+	if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 FORCE:

@@ -20,8 +20,8 @@ ECO_ENV     = BUILD_DIR=$(ECO_BASE) ECO_DIR=$(ECO) ECO_SOURCE=$(ECO_SOURCE) ECO_
 define eco_stamp
 $(ECO_STAMPS)/$(1).sha256: $(2) FORCE
 	+@mkdir -p $$(@D)
-	+@sha256sum $(2) > $$@.$$$$$$$$.tmp
-	+@if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
+	+@sha256sum $(2) > $$@.$$$$$$$$.tmp; \
+	if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 .PHONY: eco-copy eco-synth eco-changes eco-metal eco-check eco-check-cases eco-gds-1-1 eco-model-test eco-function \

@@ -27,8 +27,8 @@ W512_MAKE    = $(MAKE) --no-print-directory BUILD=$(W512) RTL_FILES="$(W512_RTL)
 define w512_stamp
 $(W512_STAMPS)/$(1).sha256: $(2) FORCE
 	+@mkdir -p $$(@D)
-	+@sha256sum $(2) > $$@.$$$$$$$$.tmp
-	+@if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
+	+@sha256sum $(2) > $$@.$$$$$$$$.tmp; \
+	if cmp -s $$@.$$$$$$$$.tmp $$@; then rm $$@.$$$$$$$$.tmp; else mv -f $$@.$$$$$$$$.tmp $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 # ============================================================================
