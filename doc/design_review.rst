@@ -216,3 +216,42 @@ No.   Severity   Failing case                                    Fix            
                  loses a repeater, so the insertion delay                                                      integration notes
                  changes.
 ====  =========  ==============================================  ============================================  ==================================
+
+6. Review of derivative W512
+============================
+
+The plan of W512, the 1.1 function with 512-word weight lists in
+RM_IHPSG13_1P_512x64_c2_bm_bist macros in the outline and pins of 1.0, was
+reviewed once by reading, against the budgets and the limits. The review
+recomputed the macro sizes, bands, macro area, channel and corridor
+figures, die area, clock-to-DOUT times, stage-0 figures, SWAP hold, widths
+and throughput window, which hold. Table 6 gives its five findings, each
+fixed in the plan (Chukar-BFN Specification, section 7.5). They continue
+the numbering of Table 5.
+
+Table 6. Findings of the W512 review.
+
+====  =========  ==============================================  ============================================  ==================================
+No.   Severity   Failing case                                    Fix                                           Covered by
+====  =========  ==============================================  ============================================  ==================================
+35    serious    A power bound of 63.0 mW fails on the Liberty   Bound 70.0 mW, 5 % above the middle of that   sign-off power goals of
+                 energies of the 512x64 macro: 68.90 pJ a read   range, and 8.5 mW for the clock network. The  ``chukar_bfn_w512`` and the power
+                 against 49.63 pJ, two macros a word, so about   configuration names the power run and its     table of the W512 run record
+                 27.8 mW in the macros and 65.6 to 67.7 mW in    window, which leaves the weight load out.
+                 total.
+36    moderate   A thirteenth bench run fails the command's      Two runs of 1.1 merged into one, and the      ``chukar_bfn_w512 --only
+                 limit of twelve, and two runs named after the   configuration names the power run.            design,bench`` in CI
+                 workload leave the power run to the default.
+37    moderate   Columns 3 and 12 held 33.0 and 40.1 % in 1.2,   Column census of the W512 floorplan, lanes 0  density map and lane-class slack
+                 which the shorter end band raises to about 48   and 3 kept at or inward of their 1.2 places,  at placement, tree and sign-off in
+                 and 57 %, above the placer's cap, and lanes 0   and the lane classes judged at placement.     the W512 run record
+                 and 3 sat over the weight macros.
+38    minor      Starting utilization is 1,419,987 /             Corrected, and the floorplan window set from  floorplan check of W512
+                 2,248,833 um2 = 63.1 %, not 63.2 %.             it.
+39    minor      The 1.8 ns read margin of the 1.0 budget was    Margin restated per macro from the 1.2        weight-read class at placement,
+                 set for the feed macro. With the weight         sign-off, and the limit of the advance        tree and sign-off, and the W512
+                 macro's own time it gives 1.99 ns in 1.2 and    stated.                                       insertion delay table
+                 0.66 ns in W512, and the weight advance is
+                 limited to about 0.95 ns by the arrival
+                 window, so it buys at most 0.17 ns.
+====  =========  ==============================================  ============================================  ==================================

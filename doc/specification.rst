@@ -1322,8 +1322,18 @@ Verification
    flight, the revision code in every status packet, and the resets of 1.0
    in mid-traffic and in the first cycle after each reset ends, on 512-word
    lists. The command accepts twelve bench runs and the 1.1 bench has
-   twelve, so two of its runs are merged into one that runs both settings
-   in turn, and the W512 workload takes the free place.
+   twelve, so the two random runs of 1.1 are merged into one,
+   ``+test=random +input=random,full +output=random,pulses +seed=1,2``. It
+   plays the random case with random input and output and seed 1, resets
+   the block for the power-on length, and plays the case again with the
+   input always valid, one-cycle output pulses and seed 2, comparing every
+   output beat with the model in both passes. Each pass keeps the settings
+   of its 1.1 run, so nothing that they checked is lost, and the W512
+   workload (``+test=workload_w512``) takes the free place. The swaps run
+   also bounds the input stop behind a held packet to between 15 x 512 and
+   16 x 512 + 5 cycles, and the workload runs bound each input stop: none
+   in the 1.0 workload and at most 520 cycles for a free slot in the W512
+   workload.
 
 Workloads
    The W512 workload is 64 beams of 32-feed clusters, 512 words and 512
