@@ -173,7 +173,7 @@ define ci_steps
 	@passed=0; failed=0; : > $(2); \
 	for step in $(1); do \
 	    echo "=== $$step" >> $(2); \
-	    if $(MAKE) --no-print-directory $$step >> $(2) 2>&1; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory -j 1 $$step >> $(2) 2>&1; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: step $$step failed" >> $(2); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed" >> $(2)
@@ -253,7 +253,8 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 # their frozen checks read. Every tool runs at its level's pinned thread
 # count, so the release checksums hold whichever levels run at once.
 # Every tool is checked before the first stage, and the shared source
-# copies are made before the levels start.
+# copies are made before the levels start. Within a level, make runs one
+# step at a time, as before.
 SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff-levels level-1-0 level-1-2 level-1-3 level-1-4 level-w512 \
@@ -266,38 +267,38 @@ signoff: tools
 signoff-levels: level-1-0 level-1-2 level-1-3 level-1-4 level-w512
 
 level-1-0-views:
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -j 1 views
 
 level-1-2-views:
-	$(MAKE) --no-print-directory r1-2-views
+	$(MAKE) --no-print-directory -j 1 r1-2-views
 
 level-1-3-views:
-	$(MAKE) --no-print-directory r1-3-views
+	$(MAKE) --no-print-directory -j 1 r1-3-views
 
 level-1-4-views:
-	$(MAKE) --no-print-directory r1-4-views
+	$(MAKE) --no-print-directory -j 1 r1-4-views
 
 level-w512-views:
-	$(MAKE) --no-print-directory w512-views
+	$(MAKE) --no-print-directory -j 1 w512-views
 
 level-1-0: level-1-0-views
-	$(MAKE) --no-print-directory reset-check check-floorplan check-views check-views-cases
+	$(MAKE) --no-print-directory -j 1 reset-check check-floorplan check-views check-views-cases
 	$(PYTHON) tests/scan/run_shift.py --odb $(BUILD)/$(FINAL).odb --chains $(BUILD)/scan_chains.txt --threads 4 \
 	    --work $(BUILD)/scan_shift
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory -j 1 eco-signoff
 
 level-1-2: level-1-2-views level-1-0
-	$(MAKE) --no-print-directory r1-2-signoff
+	$(MAKE) --no-print-directory -j 1 r1-2-signoff
 
 level-1-3: level-1-3-views level-1-0
-	$(MAKE) --no-print-directory r1-3-signoff
+	$(MAKE) --no-print-directory -j 1 r1-3-signoff
 
 level-1-4: level-1-4-views level-1-0
-	$(MAKE) --no-print-directory r1-4-signoff
+	$(MAKE) --no-print-directory -j 1 r1-4-signoff
 
 level-w512: level-w512-views level-1-0
-	$(MAKE) --no-print-directory w512-signoff
+	$(MAKE) --no-print-directory -j 1 w512-signoff
 
 # ============================================================================
 # Tools
