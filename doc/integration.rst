@@ -964,3 +964,122 @@ may toggle less than random data. Capture cycles and the switching of
 ``scan_en`` were not simulated. The simulated figure is the better guide
 to average shift power, and the vectorless one stays an upper estimate for
 sizing the test supply.
+
+14. Derivative W512
+===================
+
+W512 carries the function of revision 1.1 with weight lists of up to 512
+words. For software, the WEIGHT header takes the word address from bits
+[8:0], CONTROL takes the list length from bits [9:0] (0 to 512, a length
+above 512 dropped and counted as a malformed packet), and beat 4 of the
+status packet carries revision code 2 (Chukar-BFN Interface, section 9,
+Table 7). A driver written for 1.1 must clear bit 8 of the WEIGHT header
+and bit 9 of the CONTROL header, which 1.1 ignored and W512 reads, and it
+can tell the two parts apart by the revision code.
+
+For the chip, W512 keeps the outline, ports, pin shapes and pin order of
+release 1.0, so its LEF takes the place of 1.2 without a change at the chip
+level, and sign-off's frozen check compares its pins and outline with the
+1.0 database. The four weight macros are RM_IHPSG13_1P_512x64_c2_bm_bist,
+72.56 um taller than those of 1.2, and the west half of both macro rows
+stands 24 um further east. The supply pins, the TopMetal1 stripes and the
+static drop feed points are those of 1.0 (section 7). The longest hold of
+the input stream after a SWAP doubles to 16 x 512 + 3 = 8,195 cycles,
+59.6 us at 137.5 MHz, with the output ready (Chukar-BFN Interface, section
+9.2). A channelizer that cannot wait that long must send a SWAP only when
+few frames of the old bank are buffered.
+
+Table 27 gives the insertion delay of W512 in the two conditions of Table
+5, from the same script on the views of ``6_3_eco`` of the build of commit
+3fedc79, as ``make w512-figures`` collects them in
+``runs/w512_figures.txt``. The feeder runs about 70 um south in the corridor
+beside the north-west weight macro before it turns east, and every
+register passes 11 cell stages from the pin where 1.2 has 10. The mean
+register arrival at the slow corner with the sg13g2_buf_4 drive is
+2.128 ns, 0.042 ns more than 1.2, with a spread of 0.399 ns, and the SRAM
+advance is 0.765 ns, the weight macros leading by 0.79 ns and the feed
+macros by 0.74 to 0.76 ns.
+
+Table 27. Clock insertion delay of W512 from the clk pin.
+
+=================================  ================  ================  ================
+Figure                             Slow              Typical           Fast
+                                   (1.08 V, 125 C)   (1.20 V, 25 C)    (1.32 V, -40 C)
+=================================  ================  ================  ================
+Driven by sg13g2_buf_4
+Registers, earliest                1.945 ns          1.267 ns          0.879 ns
+Registers, mean                    2.128 ns          1.379 ns          0.945 ns
+Registers, latest                  2.344 ns          1.518 ns          1.036 ns
+SRAM clock pins, mean              1.363 ns          0.904 ns          0.644 ns
+SRAM advance over register mean    0.765 ns          0.475 ns          0.301 ns
+At 0.15 ns slew, no driver
+Registers, earliest                1.972 ns          1.302 ns          0.911 ns
+Registers, mean                    2.155 ns          1.413 ns          0.977 ns
+Registers, latest                  2.371 ns          1.553 ns          1.068 ns
+SRAM clock pins, mean              1.390 ns          0.938 ns          0.676 ns
+SRAM advance, each pin             0.742 to          0.458 to          0.289 to
+                                   0.789 ns          0.492 ns          0.313 ns
+=================================  ================  ================  ================
+
+Table 28 gives the largest change of any timing table value of each mode
+and corner from 1.2 to W512, as ``scripts/liberty_difference.py`` printed
+it for the views of both. Both modes change alike.
+
+Table 28. Timing model changes from 1.2 to W512.
+
+=====  =======  ======================  ===================  ===================
+Mode   Corner   Delay, ps (pin)         Setup, ps (pin)      Hold, ps (pin)
+=====  =======  ======================  ===================  ===================
+func   slow     1,590.1 (scan_out 7)    308.6 (scan_in 6)    307.9 (scan_in 6)
+func   typical  931.5 (scan_out 7)      233.0 (scan_in 0)    232.2 (scan_in 0)
+func   fast     549.6 (scan_out 7)      194.0 (scan_in 0)    194.1 (scan_in 0)
+shift  slow     1,590.1 (scan_out 7)    308.6 (scan_in 6)    307.9 (scan_in 6)
+shift  typical  931.5 (scan_out 7)      233.0 (scan_in 0)    232.2 (scan_in 0)
+shift  fast     549.7 (scan_out 7)      194.0 (scan_in 0)    194.1 (scan_in 0)
+=====  =======  ======================  ===================  ===================
+
+The clock-to-output of ``scan_out[7]`` at slow rises from 2.69 to 4.27 ns
+(first table value). Chain 7 is stitched on the new placement and now ends
+at a weight capture register in the west corridor, 220 um south of its pin,
+which drives the pin through a sg13g2_buf_1. The port keeps its shift
+budget of 10 ns in sign-off. The scan inputs face the corridor, and their
+setup and hold times in the model move by up to 0.31 ns with the longer
+wires and the later mean arrival that the budgets refer to. The functional
+ports change by less. The chip times with the new models.
+
+Table 29 gives the power of one instance of W512 at both workloads. The
+figures at the typical corner were measured by the sign-off of the build of
+commit 3fedc79: the W512 workload over its measurement window (the
+configuration's power run), and the 1.0 workload over its whole run, as
+1.2 was measured, from a copy of the configuration that names that run
+(``make w512-figures``, activity in
+``build/signoff/chukar_bfn_w512_workload_1_0/activity/``). The slow and
+fast functional figures and the shift figures are the vectorless
+estimates of section 7.3 on the same database.
+
+Table 29. Power of one instance of W512, beside 1.2.
+
+=====================  ====================  ====================  ====================
+Mode and workload      Slow                  Typical               Fast
+                       (1.08 V, 125 C)       (1.20 V, 25 C)        (1.32 V, -40 C)
+=====================  ====================  ====================  ====================
+``func``, W512         (not measured)        79.75 mW, clock       (not measured)
+workload, window                             9.00 mW (measured)
+``func``, 1.0          (not measured)        65.08 mW, clock       (not measured)
+workload, whole run                          7.82 mW (measured);
+                                             1.2: 60.99 mW
+``func``, vectorless   173.49 mW             208.79 mW             259.25 mW
+``shift``, vectorless  72.69 mW              87.99 mW              111.59 mW
+=====================  ====================  ====================  ====================
+
+The W512 workload issues a word in every cycle of its window, and each
+word reads two weight macros at 68.90 pJ, so the macros draw 34.1 mW. The
+figure of 1.2 that the W512 targets were scaled from, 60.99 mW, is the
+average over the whole 1.0 workload run, weight load included, in which
+the sequencer issues in about 77 % of the cycles. Over the measurement
+window of the same run 1.2 draws 77.29 mW with 8.69 mW in the clock
+network (``make w512-reference-power``, a copy of the 1.2 configuration
+that names the window, on the main build of 1.2). W512 draws 2.5 mW more in its window than 1.2 in
+the comparable one, which the larger read energy of the weight macros
+accounts for. The supply of the chip must be sized for about 80 mW per
+instance while W512 issues without pause.

@@ -21,7 +21,8 @@ W512_MAKE    = $(MAKE) --no-print-directory BUILD=$(W512) RTL_FILES="$(W512_RTL)
 .PHONY: w512-copy w512-model-test w512-function w512-reset-check w512-synth w512-floorplan w512-place w512-cts \
         w512-route w512-final w512-views w512-check-floorplan w512-check-floorplan-case \
         w512-maps w512-map-pictures w512-census w512-views-commit w512-pictures \
-        w512-power-sources w512-signoff-early w512-mutants w512-signoff w512-figures w512-census-final
+        w512-power-sources w512-signoff-early w512-mutants w512-signoff w512-figures w512-census-final \
+        w512-reference-power
 
 # The copy keeps its stamps in the level's folder.
 define w512_stamp
@@ -187,7 +188,8 @@ w512-signoff: w512-views
 # the views' own clock reports, the clock network by part with sign-off's
 # parasitics at both workloads, the tree at its stage, the largest change
 # of each timing model against revision 1.2, and the sign-off power at the
-# 1.0 workload from a copy of the configuration that names that run.
+# 1.0 workload over its whole run, as 1.2 was measured, from a copy of the
+# configuration that names that run.
 W512_FIGURES  := runs/w512_figures.txt
 W512_FIG_DIR  := $(W512)/figures
 W512_FIG_ENV   = DATABASE=$(W512)/$(W512_FINAL).odb CHAINS=$(W512)/scan_chains.txt THREADS=4 LEVEL_SETTINGS=flow/w512/settings.tcl
@@ -197,8 +199,9 @@ W512_POWER_1_0 := build/signoff/$(DESIGN)_w512_workload_1_0
 w512-figures: $(W512_SIGNOFF)/report.json
 	@mkdir -p $(W512_FIG_DIR)
 	sed -e 's/^name = "$(DESIGN)_w512"$$/name = "$(DESIGN)_w512_workload_1_0"/' \
-	    -e 's/^workload = "test=workload_w512"$$/workload = "test=workload"/' $(W512_CONFIG) > $(W512)/power_1_0.toml
-	test $$(diff $(W512_CONFIG) $(W512)/power_1_0.toml | grep -c '^>') -eq 2
+	    -e 's/^workload = "test=workload_w512"$$/workload = "test=workload"/' \
+	    -e '/^from_ns  = "window_start_ns"$$/d' -e '/^to_ns    = "window_end_ns"$$/d' $(W512_CONFIG) > $(W512)/power_1_0.toml
+	test $$(diff $(W512_CONFIG) $(W512)/power_1_0.toml | grep -c '^<') -eq 4
 	signoff run $(W512)/power_1_0.toml --only power -j $(THREADS) --out $(W512_POWER_1_0)
 	for corner in slow typ fast; do \
 	    $(W512_FIG_ENV) CORNER=$$corner SPEF=$(W512)/views/$(DESIGN)_$$corner.spef \
@@ -252,3 +255,12 @@ w512-census-final: $(W512_SIGNOFF)/report.json
 	        $(W512_SHARED) scripts/census_w512.tcl > $(W512)/census_final/$$corner.log || exit 1; \
 	done
 	cat $(W512)/census_final/census_w512_slow.txt $(W512)/census_final/census_w512_fast.txt
+
+# The sign-off power of 1.2 over the measurement window of its workload run,
+# the condition in which the W512 power goals are judged
+w512-reference-power: $(R12_SIGNOFF)/report.json
+	sed -e 's/^name = "$(DESIGN)_r1_2"$$/name = "$(DESIGN)_r1_2_window"/' $(R12_CONFIG) > $(R12)/power_window.toml
+	printf '\n[power]\nworkload = "test=workload"\nfrom_ns  = "window_start_ns"\nto_ns    = "window_end_ns"\n' \
+	    >> $(R12)/power_window.toml
+	signoff run $(R12)/power_window.toml --only power -j $(THREADS) --out build/signoff/$(DESIGN)_r1_2_window
+	grep -oE '"(power_mw|clock_power_mw|macro_power_mw)": [-0-9.e+]+' build/signoff/$(DESIGN)_r1_2_window/report.json

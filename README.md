@@ -59,7 +59,20 @@ west pins into the lower band in their order. Its LEF does not drop into
 the place of 1.2, since the outline and the north and west pin heights
 differ (integration notes, section 13).
 
-The run records are `runs/r1_2.rst`, `runs/r1_3.rst` and `runs/r1_4.rst`; the release
+Derivative W512 carries the 1.1 function with weight lists of up to 512
+words, for payloads with larger feed clusters (64 beams of 32-feed
+clusters, for example), in four RM_IHPSG13_1P_512x64_c2_bm_bist macros
+(specification, section 7.5; interface, section 9; `runs/w512.rst`). It
+keeps the outline, ports, pin shapes and pin order of 1.0, so its LEF takes
+the place of 1.2 on the same chip. The west half of both macro rows stands
+24 um east of the core edge, which leaves a corridor of rows for the clock
+and scan input wires beside the taller north-west macro. Its RTL, model,
+cases and bench are made from the 1.1 sources by the patches in `w512/`.
+W512 is signed off on the main build but not released: its release record,
+one uninterrupted `make signoff` of all six levels in a clean clone, has
+not been made.
+
+The run records are `runs/r1_2.rst`, `runs/r1_3.rst`, `runs/r1_4.rst` and `runs/w512.rst`; the release
 records are `runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`,
 `runs/release_1_1.rst` and `runs/release.rst`.
 
