@@ -249,9 +249,11 @@ timing-table: $(BUILD)/extract/6_1_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_1_
 # checks on the final database and the views, then the sign-off command.
 # Release 1.0 comes first, with revision 1.1 by its ECO on the 1.0
 # database. Revisions 1.2, 1.3 and 1.4 and derivative W512 build their own
-# databases beside it, and their sign-off waits for 1.0, whose database
-# their frozen checks read. Every tool runs at its level's pinned thread
-# count, so the release checksums hold whichever levels run at once.
+# databases beside it, and their sign-off waits for the 1.0 database, which
+# their frozen checks read. The figures of 1.2 also read the sign-off runs
+# of 1.0 and 1.1, so 1.2 waits for those. Every tool runs at its level's
+# pinned thread count, so the release checksums hold whichever levels run
+# at once.
 # Every tool is checked before the first stage, and the shared source
 # copies are made before the levels start. Within a level, make runs one
 # step at a time, as before.
@@ -291,13 +293,13 @@ level-1-0: level-1-0-views
 level-1-2: level-1-2-views level-1-0
 	$(MAKE) --no-print-directory -j 1 r1-2-signoff
 
-level-1-3: level-1-3-views level-1-0
+level-1-3: level-1-3-views level-1-0-views
 	$(MAKE) --no-print-directory -j 1 r1-3-signoff
 
-level-1-4: level-1-4-views level-1-0
+level-1-4: level-1-4-views level-1-0-views
 	$(MAKE) --no-print-directory -j 1 r1-4-signoff
 
-level-w512: level-w512-views level-1-0
+level-w512: level-w512-views level-1-0-views
 	$(MAKE) --no-print-directory -j 1 w512-signoff
 
 # ============================================================================

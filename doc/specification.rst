@@ -1546,6 +1546,21 @@ macros, so the macros draw about 27.8 mW at the W512 workload against
 A target that three different attempts miss stays open with its best
 figure and its cause, and W512 is then not released.
 
+As built, the placer spread the end columns inward by itself and kept the
+lanes within 45 um of their 1.2 places, and the flow of 1.2 ran unchanged
+in the W512 floorplan (run record of W512). The sign-off of attempt 1
+measured functional setup at slow of +0.155 ns, on stage 9 of the
+accumulator, hold +0.050 ns, a mean register arrival of 2.128 ns with a
+spread of 0.399 ns, a weight SRAM advance of 0.79 ns and a static drop of
+0.161 %. The weight read kept +0.506 ns, as planned, while stage 0 lost
+0.55 to 0.85 ns to the longer paths from the centre to the end macros and
+keeps more than 1.5 ns. The power goals are missed: 79.75 mW in total and
+9.00 mW in the clock network over the W512 window. They were scaled from
+1.2's figure over its whole workload run, in which the sequencer issues in
+about 77 % of the cycles, and over the window of that run 1.2 itself draws
+77.29 mW and 8.69 mW. The macros alone draw 34.1 mW when a word issues in
+every cycle. Both goals stay open with their figures.
+
 8. Integration notes
 ====================
 

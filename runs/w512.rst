@@ -152,3 +152,137 @@ the round had lane endpoints to repair, but 1.4's third run repaired such
 endpoints without it, so the margin alone does not decide it. Attempt 1
 left the round nothing to repair, and it is kept, with the settings of
 1.2.
+
+4. Sign-off
+===========
+
+``make w512-signoff THREADS=8`` on the build of attempt 1 ran the floorplan
+check, the model tests, the four-state reset simulation on the W512 RTL
+(which passed and failed on both of its mutants), the scan shift
+simulation of all eight chains of ``6_3_eco`` (``SCAN SHIFT PASS``, SRAM
+enables low while shifting) and ``signoff run
+signoff/chukar_bfn_w512.toml``. Every check passed but three::
+
+    FAIL  goals        6 of 8 items passed
+            fail clock_power_mw: 8.9996 (at most 8.5)
+            fail power_mw: 79.751 (at most 70)
+    SIGNOFF FAIL chukar_bfn_w512 (not signed off): 29 passed; failed: rebuilt, goals, record
+
+``rebuilt`` and ``record`` failed because the views and the recorded
+figures were not yet committed; section 5 gives the power goals. DRC (main
+and extra rules) found no marker, LVS was clean with the SRAMs as black
+boxes, the frozen check kept the ports, pins, pin order and outline of
+1.0, and the static drop was 0.161 % (1.93 mV) at 79.75 mW. The bench
+passed on RTL and on both netlists, the equivalence held (290 of 11,536
+compare points by random cycles), and the mutants caught their bars with
+the three survivors of 1.0 (Chukar-BFN Specification, section 6.1).
+
+Table 3 gives the worst slack of each mode and corner.
+
+Table 3. Worst slack of revision 1.2 and W512, ns.
+
+=====  =======  ================  ================  ================  ================
+Mode   Corner   1.2 setup         W512 setup        1.2 hold          W512 hold
+=====  =======  ================  ================  ================  ================
+func   slow     +0.128            +0.155            +0.151            +0.222
+func   typ      +1.475            +1.527            +0.090            +0.116
+func   fast     +1.838            +1.840            +0.050            +0.050
+shift  slow     +2.832            +2.857            +0.151            +0.222
+shift  typ      +4.776            +4.790            +0.090            +0.116
+shift  fast     +5.869            +5.892            +0.050            +0.050
+=====  =======  ================  ================  ================  ================
+
+The worst setup path is stage 9, the rounding and shift of the
+accumulator result::
+
+    0.1547 beam_accumulator.cluster_shift[0]_reg -> beam_accumulator.result_data[24]_reg
+    0.1733 g_lane[2].multiply_lane.sample_q_held[3]_reg -> g_lane[2].multiply_lane.partial_qq[22]_reg
+    0.1736 beam_accumulator.cluster_shift[1]_reg -> beam_accumulator.result_data[0]_reg
+
+In 1.2 the same class kept +0.360 ns and the lane products set the worst
+path at +0.128 ns. The census of the plan did not list stage 9, which
+W512 does not touch; it lost 0.21 ns to the placement of the output
+stage beside the narrower centre channel. The arrival figures of the
+integration notes (section 14) give a mean register arrival of 2.128 ns at
+slow with the sg13g2_buf_4 drive and a spread of 0.399 ns, within the
+targets of 1.986 to 2.186 ns and 0.40 ns, the spread by 1 ps.
+
+Table 4 gives the classes of the plan's census at sign-off, from ``make
+w512-census-final`` on ``6_3_eco`` with the views' SPEF, which matches the
+sign-off's worst setup and hold to 0.1 ps.
+
+Table 4. Census classes at sign-off, slow corner, setup in ns.
+
+=======================================  ========  ==========  ========
+Class                                    1.2       Plan        W512
+=======================================  ========  ==========  ========
+Weight read, north row                   +1.843    +0.51       +0.523
+Weight read, south row                   +1.799    +0.47       +0.506
+Feed read, north and south rows          +1.697    +1.70       +1.704
+Weight address and enable, north row     +2.056    +2.1        +1.506
+Weight address and enable, south row     +2.999    +3.0        +2.145
+WEIGHT write, ``A_DIN``                  +5.464    +5.4        +5.525
+Load of ``weight_word``                  +1.739    +1.7        +1.867
+Weight capture to delay registers        +4.809    +4.8        +5.285
+Stage-2 bank bit to delay registers      +2.310    +2.3        +2.623
+Delay registers to the lanes             +5.695    +5.7        +5.774
+List counter                             +2.656    +2.6        +3.769
+List head and length compare             +1.109    +1.0        +1.570
+Credits and frame registers              +1.133    +1.1        +0.908
+Lane products                            +0.128    +0.13       +0.173
+Tree sum                                 +0.448    +0.45       +0.321
+Accumulator                              +0.950    +0.95       +0.666
+Accumulator loop                         +0.909    +0.91       +0.697
+``beam_out_ready``                       +0.204    +0.20       +0.255
+Feed address, north and south rows       +0.335    +0.33       +0.746
+=======================================  ========  ==========  ========
+
+The weight read came within 0.04 ns of the plan. Stage 0 lost 0.55 and
+0.85 ns where none was expected: the address and enable registers of each
+row stay at the centre, and the paths to W0 and W2 now cross 1,600 to
+2,400 um with three to four repair buffers. They keep more than 1.5 ns.
+The tree sum lost 0.13 ns and the accumulator and its loop 0.21 to
+0.28 ns, while the feed address gained 0.41 ns. No class in the census
+falls below +0.17 ns.
+
+5. Power
+========
+
+Table 5 gives the power at the typical corner by group, from sign-off on
+the W512 workload over its window and from copies of the configurations
+that name the 1.0 workload (``make w512-figures`` and ``make
+w512-reference-power``).
+
+Table 5. Power by group, typical corner, mW.
+
+=====================  =========  =========  =========  =========
+Group                  1.2,       1.2,       W512,      W512,
+                       1.0 run    1.0        1.0 run    W512
+                                  window                window
+=====================  =========  =========  =========  =========
+SRAM macros            23.24      30.46      (n/a)      34.08
+Sequential             17.25      21.07      (n/a)      20.49
+Combinational          12.92      17.07      (n/a)      16.18
+Clock network          7.58       8.69       7.82       9.00
+Total                  60.99      77.29      65.08      79.75
+=====================  =========  =========  =========  =========
+
+The goals of 70.0 mW in total and 8.5 mW for the clock network were scaled
+from 1.2's figure over the whole 1.0 workload run, weight load included, in
+which the sequencer issues in about 77 % of the cycles (each active weight
+macro of 1.2 draws 5.25 mW, 38.2 pJ a cycle against 49.63 pJ a read). The
+W512 window issues in every cycle. Over the window of its own workload run
+1.2 itself draws 77.29 mW and 8.69 mW in the clock, above both goals.
+W512's macros draw 34.08 mW, 3.6 mW more than 1.2's in the comparable
+window, which the read energy of the 512x64 macro (68.90 against
+49.63 pJ, two macros a word) and fewer feed writes account for, and its
+logic draws 1.5 mW less. The macros alone leave 36 mW of the 70.0 mW goal
+for the logic and the clock, which draw 45.7 mW at this issue rate.
+
+The clock network was the only part open to the flow. Its leaves take
+4.25 of its 9.00 mW. Attempt 3 built the tree with sg13g2_buf_2 leaves,
+which a trial resize on the attempt-1 database put at 8.09 mW, but at the
+tree stage the register spread rose from 0.268 to 0.331 ns and the SRAM
+advance to 0.763 ns, outside the stage's window of 0.70 +- 0.06 ns, and the
+stage stopped. With a spread 0.063 ns wider the extracted spread would
+pass the 0.40 ns target, which attempt 1 meets by 1 ps.

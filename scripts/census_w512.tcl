@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     set kind  [expr {[$master getName] eq $weight_master ? "weight" : "feed"}]
     set row   [expr {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax] ? "north" : "south"}]
     set east  [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] > $core_middle ? "east" : "west"}]
-    if {![regexp {\[(\d+)\]\.[^.]*\.macro$} $name -> index]} {
+    if {![regexp {\[(\d+)\]\.[^.]*\.(g_macro\.)?macro$} $name -> index]} {
         error "census_w512: no index in macro name $name"
     }
     dict set macros $name [list $kind $row $east $index \

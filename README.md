@@ -132,7 +132,8 @@ the views of `6_3_eco`, and `make r1-2-clock-figures` writes them with the
 tree's power by part, cells by level and wire by layer into
 `runs/r1_2_clock_figures.txt`. The flow's slack agrees with sign-off's on
 the same database; the table per database, mode and corner for 1.0 is in
-`runs/flow_vs_signoff.rst`. Nothing is pending in `signoff/`.
+`runs/flow_vs_signoff.rst`. The only rows in `signoff/pending` are the two
+power goals of W512.
 
 Revision 1.4 has targets of its own in the lower outline (specification,
 Table 25). Its figures come from the release run of the clean build of
@@ -156,6 +157,32 @@ commit 2357851, equal to those of the build of commit 521d8da.
 | Pins against the 1.0 abstract | x, width and order kept | kept | kept (`make r1-4-check-pins`) | met |
 | Release record from one uninterrupted `make signoff` | at the final commit | made | made at 2357851 | met |
 
+W512 has targets of its own in the outline of 1.0 (specification, Table
+30). Its figures come from the sign-off of the main build of attempt 1
+(`runs/w512.rst`), against 1.2's sign-off. The two power goals are open in
+`signoff/pending`: they were scaled from 1.2's average over its whole
+workload run, and 1.2 itself draws 77.29 mW and 8.69 mW in the clock over
+the measurement window of that run, where the sequencer issues in every
+cycle as it does in the W512 window.
+
+| Target of W512 | Specification | Revision 1.2 | W512 | Status |
+|---|---|---|---|---|
+| Core clock, setup at slow with 5 % OCV | 7.27 ns, slack >= +0.05 ns | +0.128 ns | +0.155 ns | met |
+| Setup and hold, both modes, three corners | slack >= 0 | met | met, hold +0.050 ns | met |
+| Outline, ports, pin shapes and order | those of 1.0 | kept | kept (frozen check) | met |
+| Die area | <= 2,279,800 um2 | 2,279,743 um2 | 2,279,743 um2 | met |
+| Starting utilization | 63.1 % within 0.5 | 53.02 % | 63.16 % | met |
+| Total power at the W512 workload, window, typical | <= 70.0 mW | 77.29 mW in the 1.0 workload's window | 79.75 mW | open |
+| Clock network power at the W512 workload | <= 8.5 mW | 8.69 mW in the 1.0 workload's window | 9.00 mW | open |
+| Mean register clock arrival at slow, sg13g2_buf_4 drive | 1.986 to 2.186 ns | 2.086 ns | 2.128 ns | met |
+| Latest minus earliest register arrival | <= 0.40 ns | 0.385 ns | 0.399 ns | met |
+| Static IR drop | <= 3 % per rail | 0.095 % | 0.161 % | met |
+| Sustained workload, W512 and 1.0 workloads | >= 0.97 groups per cycle | 1.000 | 1.000 and 1.000 | met |
+| Placed cells | <= 62,000 | 30,601 | 30,694 | met |
+| Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
+| DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
+| Release record from one uninterrupted `make signoff` | at the final commit | made | not made | open |
+
 ## Hand-off views
 
 `make views` writes every view of release 1.0 from `6_2_eco` into
@@ -168,8 +195,8 @@ check-views`, `make eco-check-views` and the checks of `make r1-2-signoff`
 `make r1-3-signoff` and `make r1-4-signoff` hold them to their layouts. The text views are kept
 in `views/` (1.0), `views/revision_1_1/` (1.1), `views/revision_1_2/` (1.2)
 `views/revision_1_3/` (1.3, constraints at 6.666 ns) and
-`views/revision_1_4/` (1.4, the lower outline), and sign-off
-compares them with each build.
+`views/revision_1_4/` (1.4, the lower outline) and `views/w512/` (W512,
+from `make w512-views-commit`), and sign-off compares them with each build.
 
 | View | File | Kept in the repository |
 |---|---|---|
@@ -198,6 +225,7 @@ scan and power figures that the chip needs.
 | `flow/r1_2/` | revision 1.2: clock tree script and settings, closing ECO round, tree picture |
 | `flow/r1_3/` | revision 1.3: the wrapper that runs the shared stage scripts with the grade's settings and constraints, the setup repair after placement |
 | `flow/r1_4/` | revision 1.4: the level's wrapper and settings, the floorplan step that sets the pins from the 1.0 abstract, the settings and targets of its checks |
+| `w512/`, `flow/w512/` | derivative W512: its RTL and bench patches and design description; the level's wrapper, settings, floorplan script and the settings and targets of its checks |
 | `grade/` | the design description of revision 1.3, at 6.666 ns |
 | `scripts/` | floorplan, scan and view checks, figure and table generators |
 | `signoff/` | sign-off configuration, the specification's limits, the drop feed points |
@@ -215,7 +243,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, and the tool check with its bad case |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, and the tool check with its bad case; beside them, the W512 model tests, reset simulation, bench, coverage and mutants, its placement with its floorplan check and bad case, and its early sign-off |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
@@ -234,8 +262,14 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make r1-4-census` | the path census of 1.2 that the 1.4 plan rests on |
 | `make r1-4-figures` | the integration figures of 1.4 at each corner and its timing model changes against 1.2, into `runs/r1_4_figures.txt` |
 | `make r1-4-shift-power` | shift power of 1.4 at each corner from a simulated scan shift of random data, beside the vectorless estimate; `r1-4-shift-power-case` shows a dump read under the wrong scope failing |
+| `make w512-views` | derivative W512: the patched copy with the W512 patches, its synthesis, the shared stages under the level's wrapper with its own floorplan, the 1.2 tree, three ECO rounds and the views, under `build/w512/` |
+| `make w512-maps` | density by column, class slacks and a trial global route of the W512 placement; `make w512-map-pictures` copies them to `doc/images/` (ImageMagick) |
+| `make w512-check-floorplan` | the W512 placement against its own targets, the west corridor among them; `w512-check-floorplan-case` shows settings without the corridor failing |
+| `make w512-census` | the path census of 1.2 that the W512 plan rests on; `make w512-census-final` the same classes on the W512 sign-off |
+| `make w512-signoff` | the W512 views, floorplan check, model tests, reset simulation, scan shift simulation and a full `signoff run` of `chukar_bfn_w512` |
+| `make w512-figures` | the integration figures of W512 at each corner, its power at the 1.0 workload and its timing model changes against 1.2, into `runs/w512_figures.txt`; `make w512-reference-power` measures 1.2 over the window of its workload run |
 | `make tools` | checks that every tool the build needs is installed; `make signoff` runs it first |
-| `make signoff` | release 1.0 (the whole flow with views, the project's own checks and a full `signoff run`), then revision 1.1 (the ECO, its views, its own checks and a full `signoff run` of `chukar_bfn_eco`), then revision 1.2 (its build, views, checks and a full `signoff run` of `chukar_bfn_r1_2`), then revision 1.3 (the same for `chukar_bfn_r1_3`, and its figures), then revision 1.4 (the same for `chukar_bfn_r1_4`) |
+| `make signoff` | every level with its views, the project's own checks and a full `signoff run`: release 1.0 and then revision 1.1 by its ECO, and beside them the builds of revisions 1.2, 1.3 and 1.4 and of W512, whose sign-off follows once 1.0 is signed off; `SIGNOFF_JOBS` (default 3) levels run at once, each at the pinned thread count |
 
 `THREADS` sets the thread count of every tool (default 8); runs repeat
 exactly at a fixed count. A stage runs again only when the content of its
@@ -265,5 +299,12 @@ inputs changes.
   extracted SPEF ran the round clean, which points to global routes that
   the repair does not update while it reads extracted parasitics; the
   mechanism was not confirmed.
+- In W512 the same repair error stopped the closing round of a trial with
+  the 1.4 settings (repair margin 0.05 ns), while the flow of 1.2 left the
+  round nothing to repair and ran clean (`runs/w512.rst`).
+- `make signoff` now builds the levels side by side. It has not yet run end
+  to end in that form: the release records of 1.2, 1.3 and 1.4 came from the
+  earlier form, one level after another, and the run that makes the W512
+  release record must also measure its time and peak memory.
 - The function check of the ECO (`scripts/netlist_function.py`) compares
   netlists on random patterns; the proof is sign-off's equivalence check.
