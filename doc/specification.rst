@@ -1349,7 +1349,10 @@ Other checks
    Mutants and coverage run with the W512 bench on the W512 RTL from the
    first landing at which the bench passes. The short four-state reset
    simulation and the scan shift simulation through every chain run on the
-   W512 RTL and database.
+   W512 RTL and database. The configured draw of mutants leaves the three
+   survivors of section 6.1. Their modules are unchanged in W512 apart from
+   the ingest's field widths, so the arguments of section 6.1 are taken
+   over; they were not proved again on the W512 RTL.
 
 Area and outline
    Table 27 sizes W512 in the frozen outline of 1.0. The weight macros keep

@@ -17,7 +17,11 @@ the grade's setup repair, its sign-off at 6.666 ns and its release run. The
 rows of revision 1.4 are its four attempts and its release run: the first
 stopped in the closing ECO round (its row gives the extraction of
 ``6_2_eco``), the second was judged at placement in a scratch folder, and
-the last two were signed off.
+the last two were signed off. The rows of W512 are its attempts: the first
+was signed off with its two power goals open, the second stopped in the
+closing ECO round in a scratch clone (its row gives the extraction of
+``6_2_eco``), the third stopped at the tree stage, and the fourth ran in a
+scratch clone to its sign-off.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -48,4 +52,7 @@ r1.4 a2, scratch   placement   -0.433      -3.844    n/a       0 trial   n/a    
 r1.4 a3, fb3e244   sign-off    -0.007      -0.007    +0.051    0         0, 0      450,030       r1_4.rst
 r1.4 a4, 521d8da   sign-off    +0.115      0         +0.051    0         0, 0      450,038       r1_4.rst
 rel 1.4, 2357851   sign-off    +0.115      0         +0.051    0         0, 0      450,038       release_1_4.rst
+w512 a1, 3fedc79   sign-off    +0.155      0         +0.050    0         0, 0      450,102       w512.rst
+w512 a2, scratch   ECO round   +0.081      0         +0.051    0         n/a       n/a           w512.rst
+w512 a3, scratch   tree        n/a         n/a       n/a       n/a       n/a       n/a           w512.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -104,3 +104,22 @@ chukar_bfn_r1_4,setup_slack_ns,0.115465
 chukar_bfn_r1_4,synth_cells,30432
 chukar_bfn_r1_4,timed_endpoints,16518
 chukar_bfn_r1_4,wire_length_um,1.82217e+06
+chukar_bfn_w512,bench_cycles,13095
+chukar_bfn_w512,bench_groups_per_cycle,1
+chukar_bfn_w512,bench_status_beat4_wrong,0
+chukar_bfn_w512,bench_status_packets,2
+chukar_bfn_w512,bench_window_end_ns,90075.3
+chukar_bfn_w512,bench_window_start_ns,23075
+chukar_bfn_w512,cell_area_um2,450102
+chukar_bfn_w512,core_area_um2,2.24883e+06
+chukar_bfn_w512,die_area_um2,2.27974e+06
+chukar_bfn_w512,excepted_endpoints,6
+chukar_bfn_w512,exceptions,6
+chukar_bfn_w512,hold_slack_ns,0.050476
+chukar_bfn_w512,max_delays_ns,2
+chukar_bfn_w512,period_ns,7.27
+chukar_bfn_w512,power_mw,79.7512
+chukar_bfn_w512,setup_slack_ns,0.154729
+chukar_bfn_w512,synth_cells,30447
+chukar_bfn_w512,timed_endpoints,16571
+chukar_bfn_w512,wire_length_um,1.72469e+06
