@@ -55,4 +55,5 @@ rel 1.4, 2357851   sign-off    +0.115      0         +0.051    0         0, 0   
 w512 a1, 3fedc79   sign-off    +0.155      0         +0.050    0         0, 0      450,102       w512.rst
 w512 a2, scratch   ECO round   +0.081      0         +0.051    0         n/a       n/a           w512.rst
 w512 a3, scratch   tree        n/a         n/a       n/a       n/a       n/a       n/a           w512.rst
+w512 a4, scratch   sign-off    +0.054      0         +0.055    0         n/a       n/a           w512.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -280,9 +280,58 @@ logic draws 1.5 mW less. The macros alone leave 36 mW of the 70.0 mW goal
 for the logic and the clock, which draw 45.7 mW at this issue rate.
 
 The clock network was the only part open to the flow. Its leaves take
-4.25 of its 9.00 mW. Attempt 3 built the tree with sg13g2_buf_2 leaves,
-which a trial resize on the attempt-1 database put at 8.09 mW, but at the
-tree stage the register spread rose from 0.268 to 0.331 ns and the SRAM
-advance to 0.763 ns, outside the stage's window of 0.70 +- 0.06 ns, and the
-stage stopped. With a spread 0.063 ns wider the extracted spread would
-pass the 0.40 ns target, which attempt 1 meets by 1 ps.
+4.25 of its 9.00 mW. A trial resize of the leaves of the attempt-1
+database from sg13g2_buf_4 to sg13g2_buf_2 read 8.09 mW, and resizing the
+branches and taps as well read 8.20 to 8.44 mW but widened the register
+spread at slow by 0.10 to 0.22 ns, since nothing was balanced again.
+Attempts 3 and 4 therefore let the tree builder balance buf_2 leaves:
+
+- Attempt 3 built the tree with sg13g2_buf_2 leaves. At the tree stage the
+  register spread rose from 0.268 to 0.331 ns and the SRAM advance to
+  0.763 ns, outside the stage's window of 0.70 +- 0.06 ns, and the stage
+  stopped. A spread 0.063 ns wider would pass the 0.40 ns target, which
+  attempt 1 meets by 1 ps.
+- Attempt 4 kept the buf_2 leaves in clusters of at most 120 um (against
+  200 um) so that their loads stay alike, with the advance window centred
+  at 0.76 ns. The tree took 1,052 buffers against 820, the spread at the
+  tree stage was 0.286 ns, and the routed block reached +0.145 ns in the
+  closing round. Its sign-off, in a scratch clone, read a clock network of
+  8.594 mW and 79.28 mW in total, still above both goals, functional setup
+  at slow of +0.054 ns against +0.155 ns in attempt 1, and one capacitance
+  violation (``place8193``, 302.9 fF against 300 fF at slow), so it was not
+  kept. Its frozen and rebuilt checks failed only because the scratch
+  clone held no 1.0 database and no views of its own.
+
+The best clock figure, attempt 4's, missed the goal by 0.094 mW at the
+cost of 0.10 ns of setup and an electrical violation, and no attempt came
+within 9 mW of the total. Both goals stay open in ``signoff/pending`` with the figures
+of attempt 1, the build that sign-off judged.
+
+The routed block of attempt 1:
+
+.. image:: ../doc/images/chukar_bfn_w512_routed.png
+   :alt: Routed layout of W512
+
+6. Not checked or left open
+===========================
+
+- The two power goals are open (section 5). W512 is therefore not
+  released, and its release record, one uninterrupted ``make signoff`` of
+  all six levels in a clean clone, has not been made.
+- ``make signoff`` now builds the levels side by side. A trial on a clone of
+  commit 11b4f28 with the six build folders copied in, so that no stage
+  ran, exercised the ordering, the shared copies and the sign-off of every
+  level at once; the time and peak memory of a build from an empty folder
+  were not measured.
+- The probe draws of mutants (``--seed 2`` and ``--seed 3``, outside the
+  configured draw) left four survivors that were not shown unobservable:
+  feed bank 0 read enable stuck at 1, and ``write_slot_free``,
+  ``input_valid`` and ``stage2_list_end`` never reset. The first adds only
+  reads that no lane uses, and the other three are loaded again while the
+  reset of at least four cycles is held; that reading was not proved.
+- The census of the plan left out stage 9 of the accumulator, which set the
+  worst path at sign-off (+0.155 ns against +0.360 ns in 1.2), and it
+  expected no change in stage 0, which lost 0.55 to 0.85 ns.
+- The scratch attempts 2 to 4 ran in clones of the repository with their
+  own build folders, outside the flow of record.
+- Density rules are not run, and the SRAMs are black boxes in DRC and LVS.
