@@ -13,8 +13,8 @@ model, cases and bench come from the 1.0 sources by the two 1.1 patches and
 the two W512 patches, applied by make to ``build/w512/src``. The plan, the
 area, the corridor, the column census, the path census and the targets are
 in the Chukar-BFN Specification, section 7.5. The plan was written from the
-1.2 sign-off while the first floorplan and placement ran, and committed
-before the first routed run ended.
+1.2 sign-off and the first floorplan and placement, and committed while the
+first routed run went.
 
 1. Floorplan
 ============
