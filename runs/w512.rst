@@ -134,6 +134,14 @@ ECO rounds of 1.0 repaired only hold. The closing round found no endpoint
 below its margin of 0.15 ns, inserted one buffer on a fanout violation and
 one hold buffer, and added six antenna diodes after its routing.
 
+The worst path moved as follows in attempt 1 (setup at slow, flow's
+figures before sign-off)::
+
+    tree stage     +0.003  beam_accumulator.cluster_shift -> result_data (stage 9)
+    global route   -0.051  g_lane[3].multiply_lane.sample_q_held[3] -> partial_iq[22]
+    6_final        +0.155  the routed extraction, lanes no longer worst
+    sign-off       +0.155  beam_accumulator.cluster_shift[0] -> result_data[24]
+
 Attempt 2 tried the two settings that closed 1.4, to see whether W512
 needed them: repair to a margin of 0.05 ns after the tree, at global
 routing and in the ECO rounds of 1.0, and the closing round run a second
@@ -299,7 +307,11 @@ Attempts 3 and 4 therefore let the tree builder balance buf_2 leaves:
   8.594 mW and 79.28 mW in total, still above both goals, functional setup
   at slow of +0.054 ns against +0.155 ns in attempt 1, and one capacitance
   violation (``place8193``, 302.9 fF against 300 fF at slow), so it was not
-  kept. Its frozen and rebuilt checks failed only because the scratch
+  kept. Its worst path was a lane product again::
+
+      0.0537 g_lane[2].multiply_lane.sample_q_held[11]_reg -> g_lane[2].multiply_lane.partial_iq[21]_reg
+
+  Its frozen and rebuilt checks failed only because the scratch
   clone held no 1.0 database and no views of its own.
 
 The best clock figure, attempt 4's, missed the goal by 0.094 mW at the
