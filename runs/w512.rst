@@ -331,10 +331,15 @@ The routed block of attempt 1:
   released, and its release record, one uninterrupted ``make signoff`` of
   all six levels in a clean clone, has not been made.
 - ``make signoff`` now builds the levels side by side. A trial on a clone of
-  commit 11b4f28 with the six build folders copied in, so that no stage
-  ran, exercised the ordering, the shared copies and the sign-off of every
-  level at once; the time and peak memory of a build from an empty folder
-  were not measured.
+  commit 11b4f28 with the six build folders of the main build copied in, so
+  that no stage ran, took 75 minutes with ``SIGNOFF_JOBS=3`` and printed
+  ``SIGNOFF PASS`` for ``chukar_bfn``, ``chukar_bfn_eco``,
+  ``chukar_bfn_r1_2``, ``chukar_bfn_r1_3`` and ``chukar_bfn_r1_4`` and
+  ``SIGNOFF OPEN`` for ``chukar_bfn_w512`` (its two power goals), exit 0,
+  with a peak of 27.9 GB of the machine's memory in use (sampled every
+  10 s). The clone lay outside the workspace, so the lock check was not
+  applicable there. The time and peak memory of a build from an empty
+  folder were not measured.
 - The probe draws of mutants (``--seed 2`` and ``--seed 3``, outside the
   configured draw) left four survivors that were not shown unobservable:
   feed bank 0 read enable stuck at 1, and ``write_slot_free``,

@@ -302,9 +302,12 @@ inputs changes.
 - In W512 the same repair error stopped the closing round of a trial with
   the 1.4 settings (repair margin 0.05 ns), while the flow of 1.2 left the
   round nothing to repair and ran clean (`runs/w512.rst`).
-- `make signoff` now builds the levels side by side. It has not yet run end
-  to end in that form: the release records of 1.2, 1.3 and 1.4 came from the
-  earlier form, one level after another, and the run that makes the W512
-  release record must also measure its time and peak memory.
+- `make signoff` now builds the levels side by side. It has not yet run
+  from an empty build folder in that form: the release records of 1.2, 1.3
+  and 1.4 came from the earlier form, one level after another. A trial with
+  the built folders copied into a clone ran only the checks and sign-off
+  runs of all six levels (75 minutes, peak 27.9 GB, `runs/w512.rst`). The
+  run that makes the W512 release record must measure the full time and
+  peak memory.
 - The function check of the ECO (`scripts/netlist_function.py`) compares
   netlists on random patterns; the proof is sign-off's equivalence check.
