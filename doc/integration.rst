@@ -300,10 +300,10 @@ SRAMs at 1.32 V and -55 C beside the standard cells at 1.32 V and -40 C.
 
 ``rst_n`` is asserted low asynchronously and released through a two-stage
 synchronizer. Its minimum assertion is 4 cycles of ``clk`` with the clock
-running. From assertion until two cycles after release ``feed_in_ready`` and
-``beam_out_valid`` are low, so no transfer takes place on either stream. A
-beat offered in the first cycle in which ``feed_in_ready`` is high again is
-taken as the first beat of a frame or packet.
+running. ``feed_in_ready`` and ``beam_out_valid`` are low from assertion, so
+no transfer takes place on either stream. ``feed_in_ready`` rises at the third
+rising edge of ``clk`` after release, so the first beat is taken at the fourth
+(Chukar-BFN Interface, section 7). That beat starts a frame or packet.
 
 Reset clears the control state. Every frame slot is freed, the result FIFO is
 emptied, the status counters are cleared, bank A becomes active, and both

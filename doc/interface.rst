@@ -248,11 +248,11 @@ are taken from its bank's control register when its first word issues. A
 frame whose list length is 0 is released without output and counted as
 issued.
 
-After a SWAP, a WEIGHT, CONTROL or SWAP packet is held, with the input
-stream stopped (section 6), until no frame slot and no word in the pipeline ahead
-of the feed address stage carries the old active bank. The result at the
-ports is therefore the same as if every frame were processed completely before
-the next beat of the input stream.
+After a SWAP, a WEIGHT, CONTROL or SWAP header, well formed or not, is
+held with the input stream stopped (section 6) until no frame slot and no
+word in the pipeline ahead of the feed address stage carries the old active
+bank. The result at the ports is therefore the same as if every frame were
+processed completely before the next beat of the input stream.
 
 5. Where requests meet
 ======================
@@ -274,16 +274,25 @@ Feed slot write and read                 A slot is free, filling or full. A fram
 Two terms on one feed bank               Section 3.3.
 WEIGHT after SWAP on the old bank        Section 4: the packet is held.
 Empty list                               The frame is released without output and counted as issued.
-Status packet and beam samples           A status packet is sent whole between two beam samples as soon as
-                                         the output register is free. Its place among the beam samples is
-                                         otherwise free.
-Second STATUS while one is pending       The ingest stalls with the header until the first packet has been
-                                         sent. No beat is lost.
+Status packet and beam samples           A status packet is sent whole between two beam samples. Its first
+                                         beat is offered no later than the last of four edges: the third
+                                         rising edge after the header's transfer, the third after the beat
+                                         ahead of the header proceeds when the header was taken into the
+                                         skid register behind a waiting beat (section 6), the fourth after
+                                         the previous packet's last beat is accepted when the header waited
+                                         for that packet, and the edge at which the beam sample then in the
+                                         output register is accepted. While ``beam_out_ready`` is high, the
+                                         five beats are offered one a cycle. Its place among the beam
+                                         samples is otherwise free.
+Second STATUS while one is pending       The header waits in the input register until the pending packet's
+                                         last beat is accepted (section 6), so up to four beam samples can
+                                         leave between the two packets. No beat is lost.
 STATUS header inside a frame             The header breaks the frame. The drop is counted ahead of the
                                          STATUS in stream order, so the packet that the header requests shows
                                          the drop in beat 1 and sets the error summary.
 Malformed STATUS header                  The header is counted as a malformed packet and not executed. The
-                                         error summary of the next status packet is set.
+                                         error summary of the next status packet is set. While a status
+                                         packet is pending it first waits like a well-formed header.
 Drop or malformed packet while a status  The packet being sent was sampled before the event. The event sets
 packet is sent                           the error summary of the next packet.
 Back-to-back STATUS headers              Each header samples and clears the error summary, so the second
@@ -297,13 +306,16 @@ First status packet after reset          The error summary shows the events sinc
 
 ``feed_in_ready`` is a flip-flop beside its pin, and every input beat is
 taken into an input register before it is decoded. The block therefore
-learns that a beat must wait only after accepting it. Such a beat (a held
-WEIGHT, CONTROL or SWAP, a second STATUS, or the first beat of a frame when no
-slot is free) is kept in the input register, at most one more beat is taken
-into a skid register, and ``feed_in_ready`` falls. It rises again when the
-waiting beat proceeds. No beat is lost or reordered. ``feed_in_ready`` is also
-low during reset and for two cycles after release. Otherwise the block
-accepts one beat a cycle.
+learns that a beat must wait only after accepting it. The beats that wait
+are a WEIGHT, CONTROL or SWAP header while a swap is pending (section 4), a
+STATUS header while a status packet is pending, and the first beat of a frame
+when no slot is free. A header waits by its opcode alone, whether it is well
+formed or not, and a malformed one is counted when it proceeds. A waiting beat
+is kept in the input register, at most one more beat is taken into a skid
+register, and ``feed_in_ready`` falls. It rises again when the waiting beat
+proceeds. No beat is lost or reordered. ``feed_in_ready`` is also low during
+reset and after its release as section 7 gives. Otherwise the block accepts
+one beat a cycle.
 
 ``beam_out_ready`` acts in the cycle in which it is sampled. The block issues
 one weight word a cycle while a complete frame is buffered, its list is not
@@ -316,9 +328,11 @@ cluster then gives one beam sample a cycle.
 
 ``rst_n`` is asserted low asynchronously and released through a two-stage
 synchronizer. Its minimum assertion is 4 cycles of ``clk`` with the clock
-running. From assertion until two cycles after release ``feed_in_ready`` and
-``beam_out_valid`` are low, so no transfer takes place. The neighbours on both
-streams are reset with the block.
+running. ``feed_in_ready`` and ``beam_out_valid`` are low from assertion, so
+no transfer takes place. ``feed_in_ready`` rises at the third rising edge of
+``clk`` after ``rst_n`` is released, so the first beat is taken at the fourth.
+A release within the synchronizer's recovery time of an edge can add one
+edge. The neighbours on both streams are reset with the block.
 
 Reset clears every control flip-flop: the ingest returns to idle, every slot
 is free, no credit is in use, the result FIFO is empty, no status request is
@@ -383,11 +397,12 @@ Case                                       Outcome in W512
 =========================================  ===================================================================
 WEIGHT to an address from 256 to 511       The word is written at that address, a word of its own. In 1.1
                                            bit 8 is ignored and the word overwrites address (address - 256).
-CONTROL with a length from 257 to 512      The length is written. In 1.1 the packet is dropped and counted
-                                           as malformed.
-CONTROL with bit 9 set and [8:0] at or     The length is 512 plus [8:0], above 512 unless [8:0] is 0, and
-below 256                                  the packet is dropped and counted. In 1.1 bit 9 is ignored and the
-                                           length in [8:0] is written.
+CONTROL with a length from 257 to 512      The length is written. In 1.1 a length from 257 to 511 drops the
+                                           packet, which is counted as malformed, and 512 writes length 0
+                                           because bit 9 is ignored.
+CONTROL with bit 9 set and [8:0] at or     The length is 512 plus [8:0]. Unless [8:0] is 0 it is above 512,
+below 256                                  and the packet is dropped and counted. In 1.1 bit 9 is ignored and
+                                           the length in [8:0] is written.
 CONTROL with a length of 513               Dropped and counted as a malformed packet, the register keeps its
                                            value.
 List of 512 words                          The frame issues addresses 0 to 511, one a cycle, and its last

@@ -197,8 +197,8 @@ asserts its reset through a two-stage synchronizer. Four cycles leave both
 sides of each stream in reset together for at least two more cycles, so that
 neither side still offers a beat from before the reset when the other leaves
 it.
-After release the synchronizer holds the internal reset for two more edges,
-and ``feed_in_ready`` and ``beam_out_valid`` stay low in that time.
+After release the internal reset ends at the second rising edge of ``clk``,
+and ``feed_in_ready`` rises at the third (Chukar-BFN Interface, section 7).
 
 3.3 Clock gating
 ----------------
