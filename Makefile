@@ -165,7 +165,7 @@ CI_STEPS = model-test cases-check function mutants reset-check place check-floor
            r1-4-check-floorplan r1-4-check-floorplan-case r1-4-check-pins r1-4-check-pins-case r1-4-signoff-early \
            r1-4-function tools tools-case
 CI_W512_STEPS = w512-model-test w512-reset-check w512-function w512-mutants w512-place w512-check-floorplan \
-                w512-check-floorplan-case w512-signoff-early
+                w512-check-floorplan-case w512-signoff-early w512-proofs w512-proofs-case
 
 .PHONY: ci-main ci-w512
 
@@ -204,6 +204,7 @@ include flow/r1_2.mk
 include flow/r1_3.mk
 include flow/r1_4.mk
 include flow/w512.mk
+include tests/formal/proofs.mk
 
 # ============================================================================
 # Flow against sign-off

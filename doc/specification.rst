@@ -1350,9 +1350,10 @@ Other checks
    first landing at which the bench passes. The short four-state reset
    simulation and the scan shift simulation through every chain run on the
    W512 RTL and database. The configured draw of mutants leaves the three
-   survivors of section 6.1. Their modules are unchanged in W512 apart from
-   the ingest's field widths, so the arguments of section 6.1 are taken
-   over; they were not proved again on the W512 RTL.
+   survivors of section 6.1. A property check of the W512 RTL in SBY
+   (``make w512-proofs``) proves by k-induction that none of them, nor the
+   four survivors of two further draws, changes a port in functional mode
+   after a reset (W512 run record, section 6).
 
 Area and outline
    Table 27 sizes W512 in the frozen outline of 1.0. The weight macros keep

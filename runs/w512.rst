@@ -324,7 +324,71 @@ The routed block of attempt 1:
 .. image:: ../doc/images/chukar_bfn_w512_routed.png
    :alt: Routed layout of W512
 
-6. Not checked or left open
+6. Mutants that no port observes
+================================
+
+The configured draw of mutants leaves the three survivors of release 1.0
+(Chukar-BFN Specification, section 6.1), and probe draws with ``--seed 2``
+and ``--seed 3`` left four more. ``make w512-proofs`` proves for each of
+the seven that the ports of the W512 RTL do not change under it. The RTL
+of the patched copy is elaborated by Yosys, the design and a copy with the
+change are joined in a miter, and SBY proves by k-induction that every
+output port, every SRAM input that is enabled, and every register other
+than those the change may reach are equal in both in every cycle. The
+registers that the change may reach are each allowed to differ under a
+stated condition (an invalid pipeline stage, say), and that condition is
+proved with the rest. The assumptions are ``scan_mode`` and ``scan_en``
+low and ``rst_n`` low in the first cycle. After it ``rst_n`` is free, so
+resets of any length at any time are covered. Both copies start from the
+same state except the register that lost its reset.
+
+The SRAMs and the 16 lane multipliers are cut. An SRAM output is a free
+value shared by both copies, and the inputs are proved equal whenever the
+macro is enabled. For the two changes that add reads of feed bank 0, that
+bank's read data is modelled in each copy: the same word when both read
+one address in a cycle, a free word otherwise. A product is shared when
+both copies give a multiplier the same operands. Clock gates become
+enables on the one clock. Each of these makes the model able to do more
+than the design, so a proof holds for the design too.
+
+Table 6 gives the changes and results, from ``make w512-proofs`` on commit
+8cf3f7b with its proofs added (one core each, four side by side, 3 min
+51 s).
+
+Table 6. Changes proved unobservable at the ports, W512 RTL.
+
+====================  ================================================  =========  =====  ============
+Draw                  Change                                            Result     Depth  Time (s)
+====================  ================================================  =========  =====  ============
+Configured            ``crossbar.term_bank[0]`` stuck at 0 in the        PASS       2      132
+                      compare with bank 0 (bit 18 of ``feed_index``
+                      at the read enable of bank 0)
+Configured            ``ingest.complete_write`` without reset            PASS       2      113
+Configured            ``beam_accumulator.tree_valid`` stuck at 1 in      PASS       3      102
+                      the reload of the accumulator
+``--seed 2``          Read enable of feed bank 0 stuck at 1              PASS       2      127
+``--seed 2``          ``ingest.write_slot_free`` without reset           PASS       2      97
+``--seed 2``          ``ingest.input_valid`` without reset               PASS       2      90
+``--seed 3``          ``weight_seq.stage2_list_end`` without reset       PASS       2      118
+None                  The design against itself                          PASS       2      115
+====================  ================================================  =========  =====  ============
+
+``make w512-proofs-case`` runs the same check on ``feed_in_ready`` without
+reset, and SBY finds a counterexample at step 0, as it must. A proof that
+ends undecided, times out (30 minutes) or fails stops the target.
+
+The proofs cover functional mode only. Scan mode, the bypass of the reset
+synchronizer and the netlists are outside them. ``input_valid`` without
+reset does show in the short four-state reset simulation, as an unknown
+``feed_in_ready`` after release, because the register's hold path keeps
+an unknown start value in a four-state simulator. In the design the
+register loads 0 at the first edge of the reset, which the proof shows.
+The mutants check of the sign-off command counts only the two-state bench,
+so the mutant survives there. Which rail the command's ``tree_valid``
+mutant changes is not named in its description, so the proof changes both
+rails, and rail 0 alone was proved once outside the target.
+
+7. Not checked or left open
 ===========================
 
 - The two power goals are open (section 5). W512 is therefore not
@@ -340,12 +404,6 @@ The routed block of attempt 1:
   10 s). The clone lay outside the workspace, so the lock check was not
   applicable there. The time and peak memory of a build from an empty
   folder were not measured.
-- The probe draws of mutants (``--seed 2`` and ``--seed 3``, outside the
-  configured draw) left four survivors that were not shown unobservable:
-  feed bank 0 read enable stuck at 1, and ``write_slot_free``,
-  ``input_valid`` and ``stage2_list_end`` never reset. The first adds only
-  reads that no lane uses, and the other three are loaded again while the
-  reset of at least four cycles is held; that reading was not proved.
 - The census of the plan left out stage 9 of the accumulator, which set the
   worst path at sign-off (+0.155 ns against +0.360 ns in 1.2), and it
   expected no change in stage 0, which lost 0.55 to 0.85 ns.

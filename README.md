@@ -236,14 +236,14 @@ scan and power figures that the chip needs.
 ## Building
 
 The tools needed are on the design machine: Yosys with `read_slang`,
-OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout, Python 3 with
-pytest, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform of the
+OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout, SBY with Yices
+(for the W512 proofs), Python 3 with pytest, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform of the
 kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 `signoff` command, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, and the tool check with its bad case; beside them, the W512 model tests, reset simulation, bench, coverage and mutants, its placement with its floorplan check and bad case, and its early sign-off |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, and the tool check with its bad case; beside them, the W512 model tests, reset simulation, bench, coverage and mutants, its placement with its floorplan check and bad case, its early sign-off, and the proofs of its mutant survivors with their bad case |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
@@ -265,6 +265,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make w512-views` | derivative W512: the patched copy with the W512 patches, its synthesis, the shared stages under the level's wrapper with its own floorplan, the 1.2 tree, three ECO rounds and the views, under `build/w512/` |
 | `make w512-maps` | density by column, class slacks and a trial global route of the W512 placement; `make w512-map-pictures` copies them to `doc/images/` (ImageMagick) |
 | `make w512-check-floorplan` | the W512 placement against its own targets, the west corridor among them; `w512-check-floorplan-case` shows settings without the corridor failing |
+| `make w512-proofs` | proofs by k-induction (SBY) that the seven mutant survivors of W512 change no port in functional mode; `w512-proofs-case` shows `feed_in_ready` without reset failing |
 | `make w512-census` | the path census of 1.2 that the W512 plan rests on; `make w512-census-final` the same classes on the W512 sign-off |
 | `make w512-signoff` | the W512 views, floorplan check, model tests, reset simulation, scan shift simulation and a full `signoff run` of `chukar_bfn_w512` |
 | `make w512-figures` | the integration figures of W512 at each corner, its power at the 1.0 workload and its timing model changes against 1.2, into `runs/w512_figures.txt`; `make w512-reference-power` measures 1.2 over the window of its workload run |
