@@ -454,7 +454,9 @@ Mode       Slow                  Typical               Fast
 The block's sign-off runs without metal fill and with the SRAMs as black
 boxes in its layout checks. Table 11 gives what the chip must run over the
 block. The results in the block are those of the sign-off of the full run of
-commit fb75a02, 2026-12-24.
+commit fb75a02, 2026-12-24. The density figures come from the kit's density
+rules alone (``run_drc.py --density_only``), run once on the 1.0 GDS of the
+release build of commit 8cf3f7b, which equals that of release 1.0.
 
 Table 11. Checks left to the chip.
 
@@ -464,8 +466,10 @@ Item              In the block                                Left to the chip
 Metal fill        None on any layer. The rows hold            Fill over the block's area on every layer.
                   standard-cell filler only.                  Its capacitance is in none of the block's
                                                               parasitics or models.
-Density           Not run                                     Density rules over the block with the
-                                                              chip's fill
+Density           Below the minimum on eight rules without    Density rules over the block with the
+                  fill: Activ 33.4 % (35 %), Metal1 26.3 %,   chip's fill
+                  Metal2 to Metal5 17.4 to 20.5 % (35 %),
+                  TopMetal1 12.6 % and TopMetal2 0 % (25 %)
 DRC               No marker from the kit's KLayout deck       DRC with the kit's SRAM layouts in place
                   (862 rules). The SRAMs were black boxes.
 LVS               Clean. The SRAMs were black boxes.          LVS with the kit's SRAM netlists

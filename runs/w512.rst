@@ -409,4 +409,9 @@ rails, and rail 0 alone was proved once outside the target.
   expected no change in stage 0, which lost 0.55 to 0.85 ns.
 - The scratch attempts 2 to 4 ran in clones of the repository with their
   own build folders, outside the flow of record.
-- Density rules are not run, and the SRAMs are black boxes in DRC and LVS.
+- The kit's density rules alone (``run_drc.py --density_only``), run once
+  on the W512 GDS of the release build of commit 8cf3f7b, fail the same
+  eight minimum-density rules as 1.0 without fill: Activ 33.6 % (35 %),
+  Metal1 28.6 %, Metal2 to Metal5 21.0 to 24.3 % (35 %), TopMetal1 12.7 %
+  and TopMetal2 0 % (25 %). Fill is left to the chip (integration notes,
+  section 8). The SRAMs are black boxes in DRC and LVS.
