@@ -21,7 +21,8 @@ the last two were signed off. The rows of W512 are its attempts: the first
 was signed off with its two power goals open, the second stopped in the
 closing ECO round in a scratch clone (its row gives the extraction of
 ``6_2_eco``), the third stopped at the tree stage, and the fourth ran in a
-scratch clone to its sign-off.
+scratch clone to its sign-off. Its last row is the release build of all six
+levels, in which W512 stayed open on its power goals.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -56,4 +57,5 @@ w512 a1, 3fedc79   sign-off    +0.155      0         +0.050    0         0, 0   
 w512 a2, scratch   ECO round   +0.081      0         +0.051    0         n/a       n/a           w512.rst
 w512 a3, scratch   tree        n/a         n/a       n/a       n/a       n/a       n/a           w512.rst
 w512 a4, scratch   sign-off    +0.054      0         +0.055    0         n/a       n/a           w512.rst
+rel W512, 8cf3f7b  sign-off    +0.155      0         +0.050    0         0, 0      450,102       release_w512.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

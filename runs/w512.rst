@@ -391,10 +391,12 @@ rails, and rail 0 alone was proved once outside the target.
 7. Not checked or left open
 ===========================
 
-- The two power goals are open (section 5). W512 is therefore not
-  released, and its release record, one uninterrupted ``make signoff`` of
-  all six levels in a clean clone, has not been made.
-- ``make signoff`` now builds the levels side by side. A trial on a clone of
+- The two power goals are open (section 5), so W512 is not released. One
+  uninterrupted ``make signoff`` of all six levels in a clean clone of
+  commit 8cf3f7b, from an empty build folder, gave ``SIGNOFF OPEN`` for
+  W512 on these two goals alone and ``SIGNOFF PASS`` for the five released
+  levels (release record with W512).
+- ``make signoff`` builds the levels side by side. A trial on a clone of
   commit 11b4f28 with the six build folders of the main build copied in, so
   that no stage ran, took 75 minutes with ``SIGNOFF_JOBS=3`` and printed
   ``SIGNOFF PASS`` for ``chukar_bfn``, ``chukar_bfn_eco``,
@@ -402,8 +404,8 @@ rails, and rail 0 alone was proved once outside the target.
   ``SIGNOFF OPEN`` for ``chukar_bfn_w512`` (its two power goals), exit 0,
   with a peak of 27.9 GB of the machine's memory in use (sampled every
   10 s). The clone lay outside the workspace, so the lock check was not
-  applicable there. The time and peak memory of a build from an empty
-  folder were not measured.
+  applicable there. The build from an empty folder is in the release
+  record with W512.
 - The census of the plan left out stage 9 of the accumulator, which set the
   worst path at sign-off (+0.155 ns against +0.360 ns in 1.2), and it
   expected no change in stage 0, which lost 0.55 to 0.85 ns.

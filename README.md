@@ -68,12 +68,16 @@ the place of 1.2 on the same chip. The west half of both macro rows stands
 24 um east of the core edge, which leaves a corridor of rows for the clock
 and scan input wires beside the taller north-west macro. Its RTL, model,
 cases and bench are made from the 1.1 sources by the patches in `w512/`.
-W512 is signed off on the main build but not released: its release record,
-one uninterrupted `make signoff` of all six levels in a clean clone, has
-not been made.
+W512 is not signed off and not released: its two power goals are open
+(below). One uninterrupted `make signoff THREADS=8` of all six levels side
+by side, in a clean clone of commit 8cf3f7b with an empty build folder,
+printed `SIGNOFF PASS` for the five released levels, with every GDS view
+equal to its release record byte for byte, and `SIGNOFF OPEN
+chukar_bfn_w512: 31 passed; open: goals`, in 5 hours 28 minutes at a peak of
+23.9 GB (`runs/release_w512.rst`).
 
 The run records are `runs/r1_2.rst`, `runs/r1_3.rst`, `runs/r1_4.rst` and `runs/w512.rst`; the release
-records are `runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`,
+records are `runs/release_w512.rst` (the build of all six levels), `runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`,
 `runs/release_1_1.rst` and `runs/release.rst`.
 
 ## Targets and results
@@ -181,7 +185,7 @@ cycle as it does in the W512 window.
 | Placed cells | <= 62,000 | 30,601 | 30,694 | met |
 | Fanout, capacitance, slew | <= 8 and Liberty limits | no violation | no violation | met |
 | DRC and LVS | no marker | 0, LVS clean | 0 (main and extra rules), LVS clean | met |
-| Release record from one uninterrupted `make signoff` | at the final commit | made | not made | open |
+| Release record from one uninterrupted `make signoff` | at the final commit | made | made, W512 open on its power goals | met |
 
 ## Hand-off views
 
@@ -303,12 +307,10 @@ inputs changes.
 - In W512 the same repair error stopped the closing round of a trial with
   the 1.4 settings (repair margin 0.05 ns), while the flow of 1.2 left the
   round nothing to repair and ran clean (`runs/w512.rst`).
-- `make signoff` now builds the levels side by side. It has not yet run
-  from an empty build folder in that form: the release records of 1.2, 1.3
-  and 1.4 came from the earlier form, one level after another. A trial with
-  the built folders copied into a clone ran only the checks and sign-off
-  runs of all six levels (75 minutes, peak 27.9 GB, `runs/w512.rst`). The
-  run that makes the W512 release record must measure the full time and
-  peak memory.
+- `make signoff` builds the levels side by side, up to three at 8 threads
+  each, which asks for more threads than the machine's 15 cores while
+  three routers overlap. From an empty build folder it took 5 hours 28 minutes at a
+  peak of 23.9 GB (`runs/release_w512.rst`); the release records of 1.2,
+  1.3 and 1.4 came from the earlier form, one level after another.
 - The function check of the ECO (`scripts/netlist_function.py`) compares
   netlists on random patterns; the proof is sign-off's equivalence check.
