@@ -36,7 +36,10 @@ The commits after 8cf3f7b add this record, the proofs of the W512 mutant
 survivors (``tests/formal/``, their make targets and CI steps, and the
 tool check of the CI script), the density figures and changes to
 documents. None of them is an input of a stage, and ``make signoff`` runs
-none of them.
+none of them. After the clone was updated to commit 9e5229e, which holds
+every change but the present sentence, ``make views eco-views r1-2-views
+r1-3-views r1-4-views w512-views`` in it ran no stage: no stamp changed, no
+tool was started and no file of the build folder was written.
 
 2. Verdicts
 ===========
