@@ -109,12 +109,21 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place.sha256
 check-floorplan: $(BUILD)/3_place.odb
 	$(FLOW_ENV) SETTINGS=$(SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
 
-# A settings file off the specification's utilization must be refused.
+# A settings file off the specification's utilization must be refused, so
+# must one with abutting macros, and a placed block whose macros stand closer
+# than the settings ask.
 check-floorplan-case: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/logs
 	! $(FLOW_ENV) SETTINGS=tests/cases/settings_utilization_60.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD)/logs/check_floorplan_case.log 2>&1
 	grep "^FAIL  settings: starting utilization 60.0 %" $(BUILD)/logs/check_floorplan_case.log
+	! $(FLOW_ENV) SETTINGS=tests/cases/settings_macro_gap_0.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_gap_case.log 2>&1
+	grep "^FAIL  settings: macro gap 0.00 um at least 1.80 um" $(BUILD)/logs/check_floorplan_gap_case.log
+	! $(FLOW_ENV) SETTINGS=tests/cases/settings_macro_gap_wide.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_gap_wide_case.log 2>&1
+	grep "^FAIL  north row weight to feed gaps 1.92 and 1.92 um at least 3.84 um" \
+	    $(BUILD)/logs/check_floorplan_gap_wide_case.log
 
 # A core smaller than the frozen outline must stop the floorplan stage.
 check-outline-case: $(BUILD)/1_synth.v

@@ -25,7 +25,7 @@ CTS_SCRIPT   ?= flow/cts.tcl
 CTS_SETTINGS ?=
 
 $(eval $(call stamp,cts,$(CTS_SCRIPT) $(CTS_SETTINGS) $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
-$(eval $(call stamp,route,flow/route.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,route,flow/route.tcl flow/macro_diodes.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,gds,$(STREAM_FILES)))
 

@@ -74,11 +74,11 @@ if {$utilization > $floorplan_utilization + $floorplan_utilization_window} {
         [expr {100.0 * $utilization}] [expr {100.0 * ($floorplan_utilization + $floorplan_utilization_window)}]]
 }
 
-set row_width [expr {2 * $weight_width + 2 * $feed_width + $floorplan_channel_min}]
+set row_width [expr {2 * $weight_width + 2 * $feed_width + 2 * $floorplan_macro_gap + $floorplan_channel_min}]
 if {$row_width > $core_width} {
     error [format "macro rows need %.2f um, the frozen core is %.2f um wide" $row_width $core_width]
 }
-foreach {size step} [list $core_width $site_width $core_height $row_height] {
+foreach {size step} [list $core_width $site_width $core_height $row_height $floorplan_macro_gap $site_width] {
     if {abs($size / $step - round($size / $step)) > 1e-6} {
         error "frozen core size $core_width x $core_height is off the site and row grid"
     }
@@ -135,13 +135,14 @@ foreach index {0 1 2 3} {
 }
 
 # Each row is flush with its core edge, weights at the ends and feed banks
-# beside the centre channel. The SRAM pins lie on the lower edge, so the
-# north row stands upright and the south row is mirrored to face the band.
-set channel_lx [expr {$core_lx + $weight_width + $feed_width}]
-set channel_ux [expr {$core_ux - $weight_width - $feed_width}]
+# beside the centre channel, each feed bank the macro gap away from its
+# weight macro. The SRAM pins lie on the lower edge, so the north row stands
+# upright and the south row is mirrored to face the band.
+set channel_lx [expr {$core_lx + $weight_width + $floorplan_macro_gap + $feed_width}]
+set channel_ux [expr {$core_ux - $weight_width - $floorplan_macro_gap - $feed_width}]
 
 set column(W0) $core_lx
-set column(F0) [expr {$core_lx + $weight_width}]
+set column(F0) [expr {$core_lx + $weight_width + $floorplan_macro_gap}]
 set column(F1) $channel_ux
 set column(W1) [expr {$core_ux - $weight_width}]
 set column(W2) $column(W0)
@@ -197,8 +198,11 @@ set west_pins  [concat \
     [ports_matching $block clk] [ports_matching $block rst_n] \
     [ports_matching $block scan_*]]
 
-set pin_lx [expr {$channel_lx + $pin_channel_inset}]
-set pin_ux [expr {$channel_ux - $pin_channel_inset}]
+# The pin window is counted from the macro widths alone, without the gaps,
+# since the pins are frozen with the outline. Each pin stands at least the
+# inset less the gap from a feed macro.
+set pin_lx [expr {$core_lx + $weight_width + $feed_width + $pin_channel_inset}]
+set pin_ux [expr {$core_ux - $weight_width - $feed_width - $pin_channel_inset}]
 set pin_ly [expr {$core_ly + $weight_height + $halo_y}]
 set pin_uy [expr {$core_uy - $weight_height - $halo_y}]
 

@@ -34,6 +34,11 @@ source flow/corner_rc.tcl
 set_dont_use $repair_dont_use
 
 # ============================================================================
+# Diodes at the macro pins
+# ============================================================================
+source flow/macro_diodes.tcl
+
+# ============================================================================
 # Global route
 # ============================================================================
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer

@@ -80,6 +80,13 @@ set floorplan_south_orient  MX
 # Keep-out around each macro, as rows cut back (x, y)
 set floorplan_macro_halo    {2.40 3.78}
 
+# Space between the weight and feed macros of a row, on the site grid. Both
+# macros draw Metal3 and n-well to their side edges, and where two of them
+# abut, the merged Metal3 breaks the kit's rule M3.a (minimum width). The
+# space is more than the widest spacing rule of the shapes at those edges,
+# NW.b1 (1.80 um between n-wells).
+set floorplan_macro_gap     1.92
+
 # Channel fill: placement density cap in percent inside each channel
 set floorplan_channel_density 30
 

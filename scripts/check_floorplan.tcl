@@ -11,6 +11,7 @@ set utilization_window    0.5
 set target_aspect         4.5
 set aspect_window         0.3
 set channel_floor        80.0
+set macro_gap_floor       1.80
 set target_west_offset    0.0
 set signal_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set chain_count           8
@@ -45,6 +46,11 @@ verdict [expr {abs($aspect - $target_aspect) <= $aspect_window}] \
     [format "settings: core aspect ratio %.2f within %.1f of %.1f" $aspect $aspect_window $target_aspect]
 verdict [expr {$floorplan_channel_min >= $channel_floor}] \
     "settings: channel width $floorplan_channel_min um at least $channel_floor um"
+# Abutting macros merge the Metal3 and n-well shapes drawn to their edges
+# (kit rules M3.a and NW.b1), which sign-off, reading each SRAM as a black
+# box, does not see.
+verdict [expr {$floorplan_macro_gap >= $macro_gap_floor}] \
+    [format "settings: macro gap %.2f um at least %.2f um" $floorplan_macro_gap $macro_gap_floor]
 set west_offset [expr {[info exists floorplan_west_offset] ? $floorplan_west_offset : 0.0}]
 if {[info exists floorplan_west_offset] || $target_west_offset != 0.0} {
     verdict [expr {abs($west_offset - $target_west_offset) < 1e-6}] \
@@ -159,6 +165,12 @@ foreach row {north south} {
     verdict [expr {$channel >= $channel_floor}] \
         [format "%s channel %.2f um at least %.1f um" $row $channel $channel_floor]
     set channel_x($row) [list [$west_feed xMax] [$east_feed xMin]]
+
+    set west_gap [microns [expr {[$west_feed xMin] - [[[lindex $members 0 2] getBBox] xMax]}]]
+    set east_gap [microns [expr {[[[lindex $members 3 2] getBBox] xMin] - [$east_feed xMax]}]]
+    verdict [expr {min($west_gap, $east_gap) >= $floorplan_macro_gap - 1e-6}] \
+        [format "%s row weight to feed gaps %.2f and %.2f um at least %.2f um" \
+            $row $west_gap $east_gap $floorplan_macro_gap]
 
     set west_macro($row) [lindex $members 0 2]
     set west_end [$west_macro($row) getBBox]

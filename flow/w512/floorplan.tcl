@@ -74,11 +74,13 @@ if {$utilization > $floorplan_utilization + $floorplan_utilization_window} {
         [expr {100.0 * $utilization}] [expr {100.0 * ($floorplan_utilization + $floorplan_utilization_window)}]]
 }
 
-set row_width [expr {$floorplan_west_offset + 2 * $weight_width + 2 * $feed_width + $floorplan_channel_min}]
+set row_width [expr {$floorplan_west_offset + 2 * $weight_width + 2 * $feed_width + 2 * $floorplan_macro_gap + \
+                       $floorplan_channel_min}]
 if {$row_width > $core_width} {
     error [format "macro rows need %.2f um, the frozen core is %.2f um wide" $row_width $core_width]
 }
-foreach {size step} [list $core_width $site_width $core_height $row_height $floorplan_west_offset $site_width] {
+foreach {size step} [list $core_width $site_width $core_height $row_height $floorplan_west_offset $site_width \
+                         $floorplan_macro_gap $site_width] {
     if {abs($size / $step - round($size / $step)) > 1e-6} {
         error "frozen core size $core_width x $core_height is off the site and row grid"
     }
@@ -137,13 +139,14 @@ foreach index {0 1 2 3} {
 # Each row is flush with its core edge, weights at the ends and feed banks
 # beside the centre channel. The SRAM pins lie on the lower edge, so the
 # north row stands upright and the south row is mirrored to face the band.
-# The west half stands off the west edge by the corridor.
+# Each feed bank stands the macro gap away from its weight macro. The west
+# half stands off the west edge by the corridor.
 set west_lx    [expr {$core_lx + $floorplan_west_offset}]
-set channel_lx [expr {$west_lx + $weight_width + $feed_width}]
-set channel_ux [expr {$core_ux - $weight_width - $feed_width}]
+set channel_lx [expr {$west_lx + $weight_width + $floorplan_macro_gap + $feed_width}]
+set channel_ux [expr {$core_ux - $weight_width - $floorplan_macro_gap - $feed_width}]
 
 set column(W0) $west_lx
-set column(F0) [expr {$west_lx + $weight_width}]
+set column(F0) [expr {$west_lx + $weight_width + $floorplan_macro_gap}]
 set column(F1) $channel_ux
 set column(W1) [expr {$core_ux - $weight_width}]
 set column(W2) $column(W0)
