@@ -172,7 +172,7 @@ CI_STEPS = model-test cases-check function mutants reset-check place check-floor
            check-outline-case \
            scan-check signoff-early eco-model-test eco-function r1-2-function r1-3-function \
            r1-4-check-floorplan r1-4-check-floorplan-case r1-4-check-pins r1-4-check-pins-case r1-4-signoff-early \
-           r1-4-function tools tools-case
+           r1-4-function tools tools-case macro-checks-cases
 CI_W512_STEPS = w512-model-test w512-reset-check w512-function w512-mutants w512-place w512-check-floorplan \
                 w512-check-floorplan-case w512-signoff-early w512-proofs w512-proofs-case
 
@@ -214,6 +214,7 @@ include flow/r1_3.mk
 include flow/r1_4.mk
 include flow/w512.mk
 include tests/formal/proofs.mk
+include flow/macro_checks.mk
 
 # ============================================================================
 # Flow against sign-off
@@ -276,7 +277,30 @@ signoff: tools
 	$(MAKE) --no-print-directory eco-copy w512-copy
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-levels
 
-signoff-levels: level-1-0 level-1-2 level-1-3 level-1-4 level-w512
+signoff-levels: level-1-0 level-1-2 level-1-3 level-1-4 level-w512 \
+                macro-checks-1-0 macro-checks-1-1 macro-checks-1-2 macro-checks-1-3 macro-checks-1-4 macro-checks-w512
+
+# The kit's rules with the SRAM layouts in place (flow/macro_checks.mk), on
+# each level's GDS once it is built; 1.1's comes with its sign-off.
+.PHONY: macro-checks-1-0 macro-checks-1-1 macro-checks-1-2 macro-checks-1-3 macro-checks-1-4 macro-checks-w512
+
+macro-checks-1-0: level-1-0-views
+	$(MAKE) --no-print-directory -j 1 macro-checks-chukar_bfn
+
+macro-checks-1-1: level-1-0
+	$(MAKE) --no-print-directory -j 1 macro-checks-eco
+
+macro-checks-1-2: level-1-2-views
+	$(MAKE) --no-print-directory -j 1 macro-checks-r1_2
+
+macro-checks-1-3: level-1-3-views
+	$(MAKE) --no-print-directory -j 1 macro-checks-r1_3
+
+macro-checks-1-4: level-1-4-views
+	$(MAKE) --no-print-directory -j 1 macro-checks-r1_4
+
+macro-checks-w512: level-w512-views
+	$(MAKE) --no-print-directory -j 1 macro-checks-w512
 
 level-1-0-views:
 	$(MAKE) --no-print-directory -j 1 views
@@ -315,7 +339,7 @@ level-w512: level-w512-views level-1-0-views
 # ============================================================================
 # Tools
 # ============================================================================
-TOOL_COMMANDS := yosys openroad signoff iverilog vvp verilator patch sha256sum
+TOOL_COMMANDS := yosys openroad signoff iverilog vvp verilator patch sha256sum klayout
 
 tools:
 	@missing=0; \
