@@ -60,7 +60,7 @@ foreach inst [$diode_block getInsts] {
             incr diode_macro_inputs
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[$load getInst] getMaster] isBlock} continue
+                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
                 lappend diode_pins [list $net {*}[$load getAvgXY]]
                 incr diode_cell_inputs
             }
