@@ -2,29 +2,10 @@
 # ----------------------------------------------------------------------------
 # macro_checks.py : the kit's rules where the SRAM layouts count
 # ----------------------------------------------------------------------------
-# Sign-off reads each SRAM of the kit as a black box: it checks spacing and
-# shorts of the block's own shapes against the macro, but not the macro's
-# shapes against a neighbour's, nor the metal and gates inside the macro
-# that add to an input's antenna. This script runs the kit's decks with the
-# SRAM layouts in place, on the GDS of a level:
-#
-#   junctions  the kit's main and extra rules (run_drc.py, density left to
-#              the chip's fill) on windows cut around each pair of
-#              neighbouring macros in a row; a marker within 5 um of the
-#              space between them fails. The windows reach 15 um beyond it,
-#              so that the shapes cut at a window's edge lie outside.
-#   antenna    the kit's antenna deck made stricter at run time, as the
-#              sign-off tool's notes give it: a driver or diode counts only
-#              from the metal that joins it to the gate, and the ratio of
-#              cumulative metal to gate area is held to 200 with or without
-#              one. Any marker fails.
-#
-# A case builds its GDS from the kit's SRAM layouts and a file in
-# tests/cases, and must fail: --case tests/cases/junction_abutting.txt or
-# tests/cases/antenna_long_wire.txt.
-#
-# Exit status 0 only when the check ran to its end and found nothing; a
-# missing tool, file or report, or a deck that did not finish, fails.
+# Sign-off reads each SRAM of the kit as a black box, so it judges neither a
+# macro's shapes against its neighbour's nor the metal and gates inside a
+# macro that add to an input's antenna. These checks read the SRAM layouts.
+# A check that does not run to its end fails.
 import argparse
 import glob
 import os
@@ -36,8 +17,10 @@ from collections import Counter
 import klayout.db as kdb
 import klayout.rdb as krdb
 
-WINDOW_UM = 15.0
-ZONE_UM = 5.0
+# The windows reach 15 um past each junction, so that the shapes that a cut
+# breaks lie outside the 5 um zone where a marker counts.
+WINDOW_UM    = 15.0
+ZONE_UM      = 5.0
 NEIGHBOUR_UM = 50.0
 
 
@@ -59,7 +42,6 @@ def kit_sram_gds(name):
 
 
 def read_case(path):
-    """Case files: '#' comments, then lines of 'key value ...'."""
     case = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -73,7 +55,6 @@ def read_case(path):
 
 
 def markers(run_dir):
-    """Every marker of every report in a folder, as (rule, box in um)."""
     reports = sorted(glob.glob(os.path.join(run_dir, "*.lyrdb")))
     if not reports:
         raise SystemExit(f"FAIL  no report in {run_dir}")
@@ -117,7 +98,6 @@ def macro_boxes(layout, top, names):
 
 
 def junctions(boxes):
-    """Pairs of macros side by side in a row, with the space between."""
     pairs = []
     for index, (name, box) in enumerate(boxes):
         for other_name, other in boxes[index + 1:]:
@@ -132,7 +112,6 @@ def junctions(boxes):
 
 
 def cut_windows(layout, top, pairs, path):
-    """One GDS of the cut windows, each in its place, under a cell 'junctions'."""
     windows = []
     holder = layout.create_cell("junctions")
     for number, (west, east, space) in enumerate(pairs):
@@ -205,6 +184,8 @@ def judge_junctions(clip_gds, windows, out_dir, parts):
 # ============================================================================
 # Antenna
 # ============================================================================
+# The strict copy of the kit's antenna deck: no diode flag, and a layer's
+# ratio is zero once diffusion joins the gate at that layer
 STRICT = [
     (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
     (r"\{ var =>", '{ "d" => diode, var =>'),
