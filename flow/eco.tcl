@@ -141,6 +141,25 @@ foreach line [split $slew_report "\n"] {
     }
 }
 
+# Registers are dont_use for repair, which therefore never sizes them, and
+# it cannot always rebuffer a register output under extracted parasitics
+# (RSZ-0075). A register of drive 1 that starts a path within 0.05 ns of the
+# setup margin takes drive 2, since the wires that the round reroutes have
+# come out up to 0.03 ns slower at the next extraction.
+set upsize_margin [expr {$repair_setup_margin + 0.05}]
+set upsized 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $upsize_margin] {
+    if {[catch {get_cells -of_objects [get_property $path_end startpoint]} register] || $register eq ""} continue
+    set master [get_property $register ref_name]
+    if {![regexp {^(sg13g2_s?dfrbpq)_1$} $master -> family]} continue
+    replace_cell $register ${family}_2
+    incr upsized
+    puts "ECO: [get_full_name $register] $master -> ${family}_2, start of a path at [format %.3f \
+        [get_property $path_end slack]] ns"
+}
+puts "ECO: $upsized registers upsized"
+
 repair_timing -setup -hold \
     -setup_margin $repair_setup_margin \
     -hold_margin $repair_hold_margin \
