@@ -147,23 +147,43 @@ foreach line [split $slew_report "\n"] {
 # setup margin takes drive 2, since the wires that the round reroutes have
 # come out up to 0.03 ns slower at the next extraction.
 set upsize_margin [expr {$repair_setup_margin + 0.05}]
-set upsized 0
+set upsize [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                       -slack_max $upsize_margin] {
     if {[catch {get_cells -of_objects [get_property $path_end startpoint]} register] || $register eq ""} continue
     set master [get_property $register ref_name]
     if {![regexp {^(sg13g2_s?dfrbpq)_1$} $master -> family]} continue
-    replace_cell $register ${family}_2
-    incr upsized
-    puts "ECO: [get_full_name $register] $master -> ${family}_2, start of a path at [format %.3f \
-        [get_property $path_end slack]] ns"
+    set name [get_full_name $register]
+    if {![dict exists $upsize $name]} {
+        dict set upsize $name [list $register $master ${family}_2 [get_property $path_end slack]]
+    }
 }
-puts "ECO: $upsized registers upsized"
 
-repair_timing -setup -hold \
-    -setup_margin $repair_setup_margin \
-    -hold_margin $repair_hold_margin \
-    -verbose
+# A replacement frees the paths found, so the registers change after the walk.
+dict for {name change} $upsize {
+    lassign $change register master larger slack
+    replace_cell $register $larger
+    puts [format "ECO: %s %s -> %s, start of a path at %.3f ns" $name $master $larger $slack]
+}
+puts "ECO: [dict size $upsize] registers upsized"
+
+# Rebuffering can stop on a net whose incremental global route is stale
+# under the extracted parasitics (RSZ-0074). The repair then runs again
+# without buffering, by sizing, pin swaps and cloning, and hold buffers.
+if {[catch {repair_timing -setup -hold \
+                -setup_margin $repair_setup_margin \
+                -hold_margin $repair_hold_margin \
+                -verbose} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+        error $message
+    }
+    puts "ECO: repair stopped ($message), run again without buffering"
+    repair_timing -setup -hold \
+        -setup_margin $repair_setup_margin \
+        -hold_margin $repair_hold_margin \
+        -skip_buffering \
+        -verbose
+}
 
 detailed_placement
 check_placement

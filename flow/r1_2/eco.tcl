@@ -142,10 +142,23 @@ foreach line [split $slew_report "\n"] {
     }
 }
 
-repair_timing -setup -hold \
-    -setup_margin $close_setup_margin \
-    -hold_margin $repair_hold_margin \
-    -verbose
+# Rebuffering can stop on a net whose incremental global route is stale
+# under the extracted parasitics (RSZ-0074). The repair then runs again
+# without buffering, by sizing, pin swaps and cloning, and hold buffers.
+if {[catch {repair_timing -setup -hold \
+                -setup_margin $close_setup_margin \
+                -hold_margin $repair_hold_margin \
+                -verbose} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+        error $message
+    }
+    puts "ECO: repair stopped ($message), run again without buffering"
+    repair_timing -setup -hold \
+        -setup_margin $close_setup_margin \
+        -hold_margin $repair_hold_margin \
+        -skip_buffering \
+        -verbose
+}
 
 detailed_placement
 check_placement
