@@ -131,66 +131,66 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Worst slack of each mode and corner against release 1.0 (the release
-# run's figures, runs/release.rst). The bound allows one picosecond, the
-# resolution of the timing reports; the run record of revision 1.1 gives the
-# cause of every change below it.
+# Worst slack of each mode and corner against release 1.0 (its sign-off
+# figures in the build of runs/macro_gap.rst). The bound allows one
+# picosecond, the resolution of the timing reports; the run record of
+# revision 1.1 gives the cause of every change below it.
 [[goal]]
 figure = "setup_change_func_slow_1p08V_125C_ns"
-value = "setup_slack_func_slow_1p08V_125C_ns - 0.108384"
+value = "setup_slack_func_slow_1p08V_125C_ns - 0.053965"
 min = -0.001
 
 [[goal]]
 figure = "hold_change_func_slow_1p08V_125C_ns"
-value = "hold_slack_func_slow_1p08V_125C_ns - 0.137139"
+value = "hold_slack_func_slow_1p08V_125C_ns - 0.188555"
 min = -0.001
 
 [[goal]]
 figure = "setup_change_func_typ_1p20V_25C_ns"
-value = "setup_slack_func_typ_1p20V_25C_ns - 1.498650"
+value = "setup_slack_func_typ_1p20V_25C_ns - 1.455797"
 min = -0.001
 
 [[goal]]
 figure = "hold_change_func_typ_1p20V_25C_ns"
-value = "hold_slack_func_typ_1p20V_25C_ns - 0.077745"
+value = "hold_slack_func_typ_1p20V_25C_ns - 0.117492"
 min = -0.001
 
 [[goal]]
 figure = "setup_change_func_fast_1p32V_m40C_ns"
-value = "setup_slack_func_fast_1p32V_m40C_ns - 1.833673"
+value = "setup_slack_func_fast_1p32V_m40C_ns - 1.841565"
 min = -0.001
 
 [[goal]]
 figure = "hold_change_func_fast_1p32V_m40C_ns"
-value = "hold_slack_func_fast_1p32V_m40C_ns - 0.019427"
+value = "hold_slack_func_fast_1p32V_m40C_ns - 0.047551"
 min = -0.001
 
 [[goal]]
 figure = "setup_change_shift_slow_1p08V_125C_ns"
-value = "setup_slack_shift_slow_1p08V_125C_ns - 2.757650"
+value = "setup_slack_shift_slow_1p08V_125C_ns - 2.222425"
 min = -0.001
 
 [[goal]]
 figure = "hold_change_shift_slow_1p08V_125C_ns"
-value = "hold_slack_shift_slow_1p08V_125C_ns - 0.137139"
+value = "hold_slack_shift_slow_1p08V_125C_ns - 0.188555"
 min = -0.001
 
 [[goal]]
 figure = "setup_change_shift_typ_1p20V_25C_ns"
-value = "setup_slack_shift_typ_1p20V_25C_ns - 4.729984"
+value = "setup_slack_shift_typ_1p20V_25C_ns - 4.407418"
 min = -0.001
 
 [[goal]]
 figure = "hold_change_shift_typ_1p20V_25C_ns"
-value = "hold_slack_shift_typ_1p20V_25C_ns - 0.077745"
+value = "hold_slack_shift_typ_1p20V_25C_ns - 0.117458"
 min = -0.001
 
 [[goal]]
 figure = "setup_change_shift_fast_1p32V_m40C_ns"
-value = "setup_slack_shift_fast_1p32V_m40C_ns - 5.907660"
+value = "setup_slack_shift_fast_1p32V_m40C_ns - 5.685906"
 min = -0.001
 
 [[goal]]
 figure = "hold_change_shift_fast_1p32V_m40C_ns"
-value = "hold_slack_shift_fast_1p32V_m40C_ns - 0.019419"
+value = "hold_slack_shift_fast_1p32V_m40C_ns - 0.047499"
 min = -0.001
