@@ -150,7 +150,7 @@ set upsize_margin [expr {$repair_setup_margin + 0.05}]
 set upsize [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                       -slack_max $upsize_margin] {
-    if {[catch {get_cells -of_objects [get_property $path_end startpoint]} register] || $register eq ""} continue
+    if {[catch {get_cells -of_objects [get_property $path_end startpoint]} register] || [llength $register] != 1} continue
     set master [get_property $register ref_name]
     if {![regexp {^(sg13g2_s?dfrbpq)_1$} $master -> family]} continue
     set name [get_full_name $register]
@@ -167,9 +167,10 @@ dict for {name change} $upsize {
 }
 puts "ECO: [dict size $upsize] registers upsized"
 
-# Rebuffering can stop on a net whose incremental global route is stale
-# under the extracted parasitics (RSZ-0074). The repair then runs again
-# without buffering, by sizing, pin swaps and cloning, and hold buffers.
+# Repair can stop on a net whose incremental global route is stale under
+# the extracted parasitics (RSZ-0074). It then runs again without buffering,
+# and if it stops once more, setup stays as extracted and hold is repaired
+# alone.
 if {[catch {repair_timing -setup -hold \
                 -setup_margin $repair_setup_margin \
                 -hold_margin $repair_hold_margin \
@@ -178,11 +179,17 @@ if {[catch {repair_timing -setup -hold \
         error $message
     }
     puts "ECO: repair stopped ($message), run again without buffering"
-    repair_timing -setup -hold \
-        -setup_margin $repair_setup_margin \
-        -hold_margin $repair_hold_margin \
-        -skip_buffering \
-        -verbose
+    if {[catch {repair_timing -setup -hold \
+                    -setup_margin $repair_setup_margin \
+                    -hold_margin $repair_hold_margin \
+                    -skip_buffering \
+                    -verbose} message]} {
+        if {![string match "*RSZ-0074*" $message]} {
+            error $message
+        }
+        puts "ECO: repair stopped again ($message), hold repaired alone"
+        repair_timing -hold -hold_margin $repair_hold_margin -verbose
+    }
 }
 
 detailed_placement

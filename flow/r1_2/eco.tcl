@@ -142,9 +142,10 @@ foreach line [split $slew_report "\n"] {
     }
 }
 
-# Rebuffering can stop on a net whose incremental global route is stale
-# under the extracted parasitics (RSZ-0074). The repair then runs again
-# without buffering, by sizing, pin swaps and cloning, and hold buffers.
+# Repair can stop on a net whose incremental global route is stale under
+# the extracted parasitics (RSZ-0074). It then runs again without buffering,
+# and if it stops once more, setup stays as extracted and hold is repaired
+# alone.
 if {[catch {repair_timing -setup -hold \
                 -setup_margin $close_setup_margin \
                 -hold_margin $repair_hold_margin \
@@ -153,11 +154,17 @@ if {[catch {repair_timing -setup -hold \
         error $message
     }
     puts "ECO: repair stopped ($message), run again without buffering"
-    repair_timing -setup -hold \
-        -setup_margin $close_setup_margin \
-        -hold_margin $repair_hold_margin \
-        -skip_buffering \
-        -verbose
+    if {[catch {repair_timing -setup -hold \
+                    -setup_margin $close_setup_margin \
+                    -hold_margin $repair_hold_margin \
+                    -skip_buffering \
+                    -verbose} message]} {
+        if {![string match "*RSZ-0074*" $message]} {
+            error $message
+        }
+        puts "ECO: repair stopped again ($message), hold repaired alone"
+        repair_timing -hold -hold_margin $repair_hold_margin -verbose
+    }
 }
 
 detailed_placement
