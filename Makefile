@@ -278,28 +278,30 @@ signoff: tools
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-levels
 
 signoff-levels: level-1-0 level-1-2 level-1-3 level-1-4 level-w512 \
-                macro-checks-1-0 macro-checks-1-1 macro-checks-1-2 macro-checks-1-3 macro-checks-1-4 macro-checks-w512
+                level-1-0-macro-checks level-1-1-macro-checks level-1-2-macro-checks \
+                level-1-3-macro-checks level-1-4-macro-checks level-w512-macro-checks
 
 # The kit's rules with the SRAM layouts in place (flow/macro_checks.mk), on
 # each level's GDS once it is built; 1.1's comes with its sign-off.
-.PHONY: macro-checks-1-0 macro-checks-1-1 macro-checks-1-2 macro-checks-1-3 macro-checks-1-4 macro-checks-w512
+.PHONY: level-1-0-macro-checks level-1-1-macro-checks level-1-2-macro-checks level-1-3-macro-checks \
+        level-1-4-macro-checks level-w512-macro-checks
 
-macro-checks-1-0: level-1-0-views
+level-1-0-macro-checks: level-1-0-views
 	$(MAKE) --no-print-directory -j 1 macro-checks-chukar_bfn
 
-macro-checks-1-1: level-1-0
+level-1-1-macro-checks: level-1-0
 	$(MAKE) --no-print-directory -j 1 macro-checks-eco
 
-macro-checks-1-2: level-1-2-views
+level-1-2-macro-checks: level-1-2-views
 	$(MAKE) --no-print-directory -j 1 macro-checks-r1_2
 
-macro-checks-1-3: level-1-3-views
+level-1-3-macro-checks: level-1-3-views
 	$(MAKE) --no-print-directory -j 1 macro-checks-r1_3
 
-macro-checks-1-4: level-1-4-views
+level-1-4-macro-checks: level-1-4-views
 	$(MAKE) --no-print-directory -j 1 macro-checks-r1_4
 
-macro-checks-w512: level-w512-views
+level-w512-macro-checks: level-w512-views
 	$(MAKE) --no-print-directory -j 1 macro-checks-w512
 
 level-1-0-views:
