@@ -497,7 +497,6 @@ MACRO chukar_bfn
   PIN feed_in_data[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -508,7 +507,6 @@ MACRO chukar_bfn
   PIN feed_in_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -529,7 +527,6 @@ MACRO chukar_bfn
   PIN feed_in_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -561,7 +558,6 @@ MACRO chukar_bfn
   PIN feed_in_data[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -572,7 +568,6 @@ MACRO chukar_bfn
   PIN feed_in_data[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -605,7 +600,6 @@ MACRO chukar_bfn
   PIN feed_in_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 4.0308 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -616,6 +610,7 @@ MACRO chukar_bfn
   PIN feed_in_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -626,7 +621,6 @@ MACRO chukar_bfn
   PIN feed_in_data[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -669,7 +663,7 @@ MACRO chukar_bfn
   PIN feed_in_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 4.0308 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -691,7 +685,6 @@ MACRO chukar_bfn
   PIN feed_in_data[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -724,6 +717,7 @@ MACRO chukar_bfn
   PIN feed_in_data[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -756,7 +750,6 @@ MACRO chukar_bfn
   PIN feed_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -767,6 +760,7 @@ MACRO chukar_bfn
   PIN feed_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -788,7 +782,6 @@ MACRO chukar_bfn
   PIN feed_in_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT

@@ -487,6 +487,7 @@ MACRO chukar_bfn
   PIN feed_in_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -508,9 +509,8 @@ MACRO chukar_bfn
   PIN feed_in_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+      ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  1581.5 713.7 1581.7 714.42 ;
@@ -540,6 +540,7 @@ MACRO chukar_bfn
   PIN feed_in_data[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -605,6 +606,7 @@ MACRO chukar_bfn
   PIN feed_in_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -615,7 +617,6 @@ MACRO chukar_bfn
   PIN feed_in_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -659,7 +660,6 @@ MACRO chukar_bfn
   PIN feed_in_data[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -670,7 +670,6 @@ MACRO chukar_bfn
   PIN feed_in_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -683,7 +682,7 @@ MACRO chukar_bfn
     USE SIGNAL ;
     ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  1596.86 713.7 1597.06 714.42 ;
@@ -748,7 +747,7 @@ MACRO chukar_bfn
     USE SIGNAL ;
     ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  1595.9 713.7 1596.1 714.42 ;
@@ -781,7 +780,7 @@ MACRO chukar_bfn
     USE SIGNAL ;
     ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  1588.22 713.7 1588.42 714.42 ;
@@ -801,6 +800,7 @@ MACRO chukar_bfn
   PIN feed_in_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -822,6 +822,7 @@ MACRO chukar_bfn
   PIN feed_in_last
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -852,6 +853,7 @@ MACRO chukar_bfn
   PIN feed_in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT

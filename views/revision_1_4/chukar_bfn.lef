@@ -486,7 +486,6 @@ MACRO chukar_bfn
   PIN feed_in_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -497,7 +496,6 @@ MACRO chukar_bfn
   PIN feed_in_data[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -540,6 +538,7 @@ MACRO chukar_bfn
   PIN feed_in_data[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -550,7 +549,6 @@ MACRO chukar_bfn
   PIN feed_in_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -561,6 +559,7 @@ MACRO chukar_bfn
   PIN feed_in_data[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -604,6 +603,7 @@ MACRO chukar_bfn
   PIN feed_in_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -614,7 +614,6 @@ MACRO chukar_bfn
   PIN feed_in_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -646,7 +645,6 @@ MACRO chukar_bfn
   PIN feed_in_data[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -657,6 +655,7 @@ MACRO chukar_bfn
   PIN feed_in_data[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -811,7 +810,7 @@ MACRO chukar_bfn
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  1582.46 630.54 1582.66 631.26 ;
@@ -840,7 +839,7 @@ MACRO chukar_bfn
   PIN feed_in_type
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNADIFFAREA 4.0308 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -943,7 +942,7 @@ MACRO chukar_bfn
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
+      ANTENNAGATEAREA 0.1092 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 498.44 0.72 498.64 ;

@@ -508,7 +508,6 @@ MACRO chukar_bfn
   PIN feed_in_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -519,6 +518,7 @@ MACRO chukar_bfn
   PIN feed_in_data[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -529,6 +529,7 @@ MACRO chukar_bfn
   PIN feed_in_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -550,7 +551,6 @@ MACRO chukar_bfn
   PIN feed_in_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -572,7 +572,7 @@ MACRO chukar_bfn
   PIN feed_in_data[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 4.0308 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -594,6 +594,7 @@ MACRO chukar_bfn
   PIN feed_in_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -604,7 +605,6 @@ MACRO chukar_bfn
   PIN feed_in_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -615,6 +615,7 @@ MACRO chukar_bfn
   PIN feed_in_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -636,6 +637,7 @@ MACRO chukar_bfn
   PIN feed_in_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -667,7 +669,6 @@ MACRO chukar_bfn
   PIN feed_in_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -766,7 +767,6 @@ MACRO chukar_bfn
   PIN feed_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -799,6 +799,7 @@ MACRO chukar_bfn
   PIN feed_in_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
