@@ -10,6 +10,17 @@ notes give what the chip needs to place, connect and time them. The port
 behaviour is specified in the Chukar-BFN Interface, and the design of the
 block in the Chukar-BFN Specification.
 
+Every level now places the feed SRAMs 1.92 um from the weight SRAMs and
+puts antenna diodes at the SRAM pins (run record of the macro gap). The
+pins, their order, the outline and the supply pins are unchanged, and the
+abstracts of every level differ only in the antenna diffusion areas of up
+to a dozen pins. The committed timing views of every level come from that
+build. The figures in these notes were measured on the earlier layouts,
+in which the SRAMs abutted, except where that build is named; its run
+record gives the main figures of each level as they now stand (Table 2
+there), which move functional setup, hold and power by up to 0.06 ns,
+0.03 ns and 0.4 mW, and shift setup by up to 0.54 ns.
+
 Figures were measured on the full run of commit fb75a02, 2026-12-24, unless
 another run is named. Its database after the second ECO round
 (``6_2_eco``), the one that sign-off reads, gave them. Each ECO round of
@@ -453,8 +464,8 @@ Mode       Slow                  Typical               Fast
 
 The block's sign-off runs without metal fill and with the SRAMs as black
 boxes in its layout checks. Table 11 gives what the chip must run over the
-block. The results in the block are those of the sign-off of the full run of
-commit fb75a02, 2026-12-24. The density figures come from the kit's density
+block. The results in the block are those of the sign-off and of the macro
+checks (specification, section 6) of the build of commit 1179a36. The density figures come from the kit's density
 rules alone (``run_drc.py --density_only``), run once on the 1.0 GDS of the
 release build of commit 8cf3f7b, which equals that of release 1.0.
 
@@ -470,11 +481,16 @@ Density           Below the minimum on eight rules without    Density rules over
                   fill: Activ 33.4 % (35 %), Metal1 26.3 %,   chip's fill
                   Metal2 to Metal5 17.4 to 20.5 % (35 %),
                   TopMetal1 12.6 % and TopMetal2 0 % (25 %)
-DRC               No marker from the kit's KLayout deck       DRC with the kit's SRAM layouts in place
-                  (862 rules). The SRAMs were black boxes.
+DRC               No marker from the kit's KLayout deck       DRC of the whole block with the kit's SRAM
+                  (862 rules) with the SRAMs as black boxes,  layouts in place
+                  and none of the main and extra rules
+                  within 5 um of the four spaces between
+                  neighbouring SRAMs, with their layouts in
+                  place
 LVS               Clean. The SRAMs were black boxes.          LVS with the kit's SRAM netlists
-Antenna           Passed on the routed block                  The chip's wires to the block's pins, with
-                                                              the antenna figures of the LEF
+Antenna           Passed on the routed block, and no marker   The chip's wires to the block's pins, with
+                  of the strict antenna deck on the GDS with  the antenna figures of the LEF
+                  the SRAM layouts in place
 ================  ==========================================  ============================================
 
 9. Hand-off views

@@ -267,9 +267,18 @@ Table 6. Macro rows.
 =====  ===============================  =============================================
 Row    Macros, west to east             Width
 =====  ===============================  =============================================
-North  W0, F0, channel, F1, W1          2 x 784.48 + 2 x 702.83 + channel (>= 80 um)
+North  W0, F0, channel, F1, W1          2 x 784.48 + 2 x 702.83 + 2 x 1.92 + channel (>= 80 um)
 South  W2, F2, channel, F3, W3          the same
 =====  ===============================  =============================================
+
+Each feed macro stands 1.92 um (four sites) from its weight macro. Both
+macros draw Metal3 and n-well up to their side edges, and where two of them
+abut, the merged Metal3 breaks the kit's minimum width (M3.a). The space is
+wider than the kit's largest spacing rule among the shapes at those edges,
+1.80 um between n-wells (NW.b1), and the rows cut back around the macros
+cover it. Sign-off reads each SRAM as a black box and does not judge one
+macro's shapes against another's, so the project's macro checks (section
+6) run the kit's rules on the junctions with the SRAM layouts in place.
 
 The feed banks sit at the centre, and the crossbar spans about 1.5 mm. The
 weight macros sit at the ends, and their capture and delay registers are
@@ -290,7 +299,10 @@ data flow draws most of the logic towards the feed banks.
 
 The signal pins are placed by edge as given in Table 7. The feed and beam
 pins lie within the width of their channels, so that they meet the ingest
-and the output unit without crossing a macro row.
+and the output unit without crossing a macro row. The window for the north
+and south pins is counted from the macro widths alone, without the gaps of
+section 4.1, 10 um in from each end, so that the pins keep the places of
+the released abstract.
 
 Table 7. Pin placement.
 
@@ -326,6 +338,16 @@ TopMetal1   north-south  Stripes over the whole block, which are the
                          block's supply pins
 TopMetal2   none         Left to the chip (section 8)
 ==========  ===========  ===================================================
+
+The router's antenna check sees an SRAM only through its LEF, not the metal
+and gates inside it, nor whether a gate driven by an SRAM output reaches the
+macro's driver below the top of its route. Before global routing, each SRAM
+input on a driven net and each cell input that an SRAM output drives
+therefore gets an ``sg13g2_antennanp`` diode beside it (830 in release 1.0:
+480 SRAM inputs and 350 cell inputs). SRAM inputs tied to a constant get
+none, since their tie cell stands within 30 um of its loads and its
+diffusion joins the net on Metal1. The antenna deck of the macro checks
+(section 6) judges the result with the SRAM layouts in place.
 
 4.4 Clock tree
 --------------
@@ -364,8 +386,8 @@ Core at 53 %                          1,144,039 / 0.53                     2,158
 ====================================  ===================================  ==============
 
 At 4.5 to 1 the core is sqrt(2,158,564 / 4.5) = 693 um tall and about 4.5 x
-693 = 3,120 um long. The macro rows need 2 x 784.48 + 2 x 702.83 + 80 = 3,055
-um, which leaves 65 um in each row for macro keep-outs. The band between the
+693 = 3,120 um long. The macro rows need 2 x 784.48 + 2 x 702.83 + 2 x 1.92 +
+80 = 3,058 um, which leaves 62 um in each row for macro keep-outs. The band between the
 rows is 693 - 2 x 136.97 = 419 um at the feed macros and 455 um at the weight
 macros.
 
@@ -394,6 +416,9 @@ Die                                   3,191.04 x 714.42 um, 2,279,741 um2
 Aspect ratio of the core              4.50
 Channels                              206.82 um, north and south
 ====================================  ==============================
+
+The macro gaps of section 4.1 narrow each channel to 202.98 um; the
+outline, the pins and the utilization stay as measured.
 
 Synthesis came out 11 % above the area estimate, mostly from 3,012
 flip-flops against the 2,500 planned, and the core is 4 % larger than the
@@ -549,8 +574,14 @@ the RTL with the model bit for bit. Its sustained workload run prints
 Sign-off is the ``signoff`` command with the block's configuration and the
 locked limits. The project's scripts cover the scan shift simulation
 through every chain, a four-state reset simulation, and a floorplan check of
-the starting utilization, outline, keep-outs, pin sides, macro orientation,
-chains and routing layers. The Chukar-BFN Design Review gives the test or run
+the starting utilization, outline, keep-outs, macro gaps, pin sides, macro
+orientation, chains and routing layers. Sign-off reads the kit's SRAMs as
+black boxes, so the project's macro checks read the GDS of each level with
+the SRAM layouts in place. They run the kit's main and extra rules on
+windows cut around each pair of neighbouring SRAMs, where no marker may lie
+within 5 um of the space between them, and a copy of the kit's antenna deck
+in which a driver or diode counts only from the metal that joins it to the
+gate, which allows no cumulative ratio of 200 or more. The Chukar-BFN Design Review gives the test or run
 that covers each case found in review.
 
 Revision 1.1 has its own bench, model and cases, made by the patches of
@@ -629,6 +660,14 @@ routing, finishing (fill, GDS), extraction and the ECO round on the routed
 database. A stage runs again only when the content of one of its inputs
 changes. Timing is repaired at the slow and fast corners together, with the
 thread count fixed.
+
+Repair never sizes a register, since the scan flip-flops are dont_use for
+it, so each ECO round first gives drive 2 to every drive-1 register that
+starts a path within 0.05 ns of the setup margin. A round whose repair stops
+on a stale incremental global route (RSZ-0074) repairs again without
+buffering, and if it stops once more it leaves setup as extracted and
+repairs hold alone. The log of each round names the registers and the
+retries.
 
 The flow times with the Liberty and the parasitics that sign-off uses. The
 standard cells are timed with the OpenROAD platform's revision of the kit's
@@ -1082,14 +1121,14 @@ Starting utilization                    60.09 %
 Core                                    3,181.44 x 623.70 um, 1,984,264 um2
 Die                                     3,191.04 x 631.26 um, 2,014,376 um2
 Aspect ratio of the core                5.10
-Channels                                206.82 um, north and south
+Channels                                202.98 um, north and south
 Free rows outside the macro keep-outs   1,187,329 um2 (1.0: 1,451,897 um2)
 Standard cells over the free rows       36.6 % (1.0 and 1.2: 29.9 %)
 ======================================  ==========================================
 
 Macro rows
    The macros keep the x positions of 1.0 and stay flush with the north
-   and south core edges, so the channels keep their 206.82 um. The band
+   and south core edges, so the channels keep their 202.98 um. The band
    between the rows falls from 432.92 to 349.76 um at the feed macros and
    from 469.30 to 386.14 um at the weight macros.
 
@@ -1374,7 +1413,7 @@ Core                                  3,181.44 x 706.86                    2,248
 Starting utilization                  cells and macros over the core       63.1 %          63.16 %
 Band at the weight macros             706.86 - 2 x 191.34                  324.18 um       324.18 um
 Band at the feed macros               706.86 - 2 x 136.97                  432.92 um       432.92 um
-Centre channel                        206.82 - 24.00                       182.82 um       182.82 um
+Centre channel                        202.98 - 24.00                       178.98 um       178.98 um
 ====================================  ===================================  ==============  ==============
 
 Corridor
@@ -1392,7 +1431,7 @@ Corridor
    That leaves about 28 tracks and 4.8 um of row on each side of the buffer,
    so 50 sites is the smallest offset on the site grid with room for a
    repair buffer on a scan input beside the feeder. The centre channel
-   narrows to 182.82 um, and the north and south pins (x = 1,575.7 to
+   narrows to 178.98 um, and the north and south pins (x = 1,575.7 to
    1,615.3 um) stay more than 60 um inside it. The east half keeps the x
    positions of 1.0.
 

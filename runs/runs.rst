@@ -22,7 +22,8 @@ was signed off with its two power goals open, the second stopped in the
 closing ECO round in a scratch clone (its row gives the extraction of
 ``6_2_eco``), the third stopped at the tree stage, and the fourth ran in a
 scratch clone to its sign-off. Its last row is the release build of all six
-levels, in which W512 stayed open on its power goals.
+levels, in which W512 stayed open on its power goals. The last six rows are
+the build of all six levels with the macro gap and the SRAM pin diodes.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -58,4 +59,10 @@ w512 a2, scratch   ECO round   +0.081      0         +0.051    0         n/a    
 w512 a3, scratch   tree        n/a         n/a       n/a       n/a       n/a       n/a           w512.rst
 w512 a4, scratch   sign-off    +0.054      0         +0.055    0         n/a       n/a           w512.rst
 rel W512, 8cf3f7b  sign-off    +0.155      0         +0.050    0         0, 0      450,102       release_w512.rst
+gap 1.0, 8665241   sign-off    +0.054      0         +0.047    0         0, 0      472,766       macro_gap.rst
+gap 1.1, 8665241   sign-off    +0.054      0         +0.047    n/a       0, 0      472,766       macro_gap.rst
+gap 1.2, 8665241   sign-off    +0.079      0         +0.051    0         0, 0      454,326       macro_gap.rst
+gap 1.3, 8665241   sign-off    +0.100      0         +0.050    0         0, 0      459,103       macro_gap.rst
+gap 1.4, 8665241   sign-off    +0.152      0         +0.049    0         0, 0      453,613       macro_gap.rst
+gap W512, 8665241  sign-off    +0.119      0         +0.052    0         0, 0      452,829       macro_gap.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -9,27 +9,35 @@ valid/ready stream. Eight SRAM macros hold sixteen frames of feed samples and
 two banks of weight lists. The payload processor carries two instances, one
 per sub-band.
 
-![Routed layout of chukar_bfn, revision 1.4](doc/images/chukar_bfn_r1_4_routed.png)
+![Routed layout of chukar_bfn, release 1.0 with the macro gap](doc/images/chukar_bfn_macro_gap_routed.png)
 
-The routed block of revision 1.4, the newest release, 3,191.04 x 631.26 um:
-SRAM rows along the north and south edges (weight macros at the ends, feed
-macros beside the centre channels), the logic band between them. The
-layouts of the earlier releases are in their records.
+The routed block of release 1.0 in the current flow, 3,191.04 x 714.42 um
+(`make pictures`, build of `runs/macro_gap.rst`): SRAM rows along the north
+and south edges (weight macros at the ends, feed macros 1.92 um from them
+beside the centre channels), the logic band between them. The layouts of
+the other levels and of the earlier releases are in their records.
 
-**Status: signed off and released, revision 1.2 at 137.5 MHz, revision
-1.3, its 150 MHz grade, and revision 1.4, the 1.2 netlist in a lower
-outline.** 1.2 and 1.3 carry the 1.1 function in the outline, ports, pins
-and pin order of 1.0, so the LEF of either drops into the place of 1.1.
-1.4 keeps the ports, their order and the x positions of the feed and beam
-pins in an outline 83.16 um lower. One uninterrupted `make signoff
-THREADS=8` in a clean clone of commit 2357851 with an empty build folder
-built and signed off every level in turn and printed `SIGNOFF PASS` for
-`chukar_bfn` (1.0, 31 passed), `chukar_bfn_eco` (1.1, 32 passed),
-`chukar_bfn_r1_2` (1.2, 32 passed), `chukar_bfn_r1_3` (1.3, 32 passed)
-and `chukar_bfn_r1_4` (1.4, 32 passed), with every GDS view equal to its
-release record byte for byte. `signoff run signoff/chukar_bfn_r1_4.toml
---release` on that build printed `SIGNOFF PASS chukar_bfn_r1_4: 32
-passed` (`runs/release_1_4.rst`).
+**Status: release 1.0, revision 1.3 and revision 1.4 signed off on the
+current layouts; revisions 1.1 and 1.2 and derivative W512 open on goals;
+no release record yet for these layouts.** Every level now places the
+feed SRAMs of each row 1.92 um from the weight SRAMs and puts antenna
+diodes at the SRAM pins (`runs/macro_gap.rst`). The layouts of the earlier
+release records abut the SRAMs, which breaks the kit's rule M3.a where
+their Metal3 meets, and leave SRAM address nets above the antenna limit.
+Sign-off reads the SRAMs as black boxes and showed neither, so those
+records are superseded; `make macro-checks-LEVEL` now reads the SRAM
+layouts. The build of the current flow (a clone at commit 8665241, staged
+as its record gives) printed `SIGNOFF PASS` for `chukar_bfn` (1.0, 31
+passed), `chukar_bfn_r1_3` (1.3, 32 passed) and `chukar_bfn_r1_4` (1.4, 32
+passed). Revision 1.1 misses three of its slack goals against 1.0 by 2.8
+to 4.7 ps, revision 1.2 its setup goal of +0.108 ns with +0.079 ns, and
+W512 its two power goals, each open in `signoff/pending` with its cause.
+The macro checks pass on every level but 1.3, where the strict antenna
+deck marks two nets at ratios of 202.1 and 200.3 against 200. 1.2 and 1.3
+carry the 1.1 function in the outline, ports, pins and pin order of 1.0,
+so the LEF of either drops into the place of 1.1. 1.4 keeps the ports,
+their order and the x positions of the feed and beam pins in an outline
+83.16 um lower.
 
 Revision 1.2 is a new implementation of the 1.1 function with a designed
 clock tree, built by its own script from the floorplan (specification,
@@ -76,11 +84,31 @@ equal to its release record byte for byte, and `SIGNOFF OPEN
 chukar_bfn_w512: 31 passed; open: goals`, in 5 hours 28 minutes at a peak of
 23.9 GB (`runs/release_w512.rst`).
 
-The run records are `runs/r1_2.rst`, `runs/r1_3.rst`, `runs/r1_4.rst` and `runs/w512.rst`; the release
+The run records are `runs/macro_gap.rst` (the current layouts of every level), `runs/r1_2.rst`, `runs/r1_3.rst`, `runs/r1_4.rst` and `runs/w512.rst`; the release
 records are `runs/release_w512.rst` (the build of all six levels), `runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`,
 `runs/release_1_1.rst` and `runs/release.rst`.
 
 ## Targets and results
+
+Table rows below give the figures of each level in the build of the
+current flow (`runs/macro_gap.rst`), from the sign-off of `6_2_eco` for
+1.0, `7_metal_eco` for 1.1, `6_3_eco` for 1.2, 1.3 and W512 and `6_4_eco`
+for 1.4. Setup is functional at slow (1.3 at 6.666 ns), hold the worst of
+every mode and corner, and power at the workload at typical.
+
+| Level | Sign-off | Setup | Shift setup | Hold | Power | Clock power | Placed cells | Macro checks |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | PASS | +0.054 ns | +2.222 ns | +0.047 ns | 65.67 mW | 12.43 mW | 32,058 | pass |
+| 1.1 | OPEN, three slack goals | +0.054 ns | +2.219 ns | +0.047 ns | 65.67 mW | 12.43 mW | 32,058 | pass |
+| 1.2 | OPEN, setup goal +0.108 ns | +0.079 ns | +2.286 ns | +0.051 ns | 60.85 mW | 7.58 mW | 31,497 | pass |
+| 1.3 | PASS | +0.100 ns | +2.138 ns | +0.050 ns | 66.85 mW | 8.26 mW | 31,955 | antenna: 2 nets at 202.1 and 200.3 |
+| 1.4 | PASS | +0.152 ns | +2.858 ns | +0.049 ns | 61.56 mW | 7.47 mW | 31,466 | pass |
+| W512 | OPEN, two power goals | +0.119 ns | +2.876 ns | +0.052 ns | 79.73 mW | 9.11 mW | 31,365 | not run yet |
+
+The tables that follow give the specification's targets with the figures
+of the release records of the earlier layouts, in which the SRAMs abutted.
+They show what each revision gained against the one before; the layouts
+that they describe are superseded.
 
 Table rows give the specification's targets with the figures of release 1.0
 (the clean-checkout release run of commit bdffb62, `runs/release.rst`), of
@@ -136,8 +164,9 @@ the views of `6_3_eco`, and `make r1-2-clock-figures` writes them with the
 tree's power by part, cells by level and wire by layer into
 `runs/r1_2_clock_figures.txt`. The flow's slack agrees with sign-off's on
 the same database; the table per database, mode and corner for 1.0 is in
-`runs/flow_vs_signoff.rst`. The only rows in `signoff/pending` are the two
-power goals of W512.
+`runs/flow_vs_signoff.rst`. The rows of `signoff/pending` are the two power
+goals of W512, three slack goals of 1.1 against 1.0 and the setup goal of
+1.2, all of the current layouts.
 
 Revision 1.4 has targets of its own in the lower outline (specification,
 Table 25). Its figures come from the release run of the clean build of
@@ -247,7 +276,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, and the tool check with its bad case; beside them, the W512 model tests, reset simulation, bench, coverage and mutants, its placement with its floorplan check and bad case, its early sign-off, and the proofs of its mutant survivors with their bad case |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, the tool check with its bad case, and the bad cases of the macro checks; beside them, the W512 model tests, reset simulation, bench, coverage and mutants, its placement with its floorplan check and bad case, its early sign-off, and the proofs of its mutant survivors with their bad case |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
@@ -273,8 +302,9 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make w512-census` | the path census of 1.2 that the W512 plan rests on; `make w512-census-final` the same classes on the W512 sign-off |
 | `make w512-signoff` | the W512 views, floorplan check, model tests, reset simulation, scan shift simulation and a full `signoff run` of `chukar_bfn_w512` |
 | `make w512-figures` | the integration figures of W512 at each corner, its power at the 1.0 workload and its timing model changes against 1.2, into `runs/w512_figures.txt`; `make w512-reference-power` measures 1.2 over the window of its workload run |
+| `make macro-checks-LEVEL` | the kit's rules with the SRAM layouts in place on the GDS of a level (`chukar_bfn`, `eco`, `r1_2`, `r1_3`, `r1_4`, `w512`): the main and extra rules at the macro junctions and the strict antenna deck; `macro-checks-cases` shows two abutting SRAMs and an SRAM input on a long wire failing |
 | `make tools` | checks that every tool the build needs is installed; `make signoff` runs it first |
-| `make signoff` | every level with its views, the project's own checks and a full `signoff run`: release 1.0 and then revision 1.1 by its ECO, and beside them the builds of revisions 1.2, 1.3 and 1.4 and of W512, whose sign-off follows once 1.0 is signed off; `SIGNOFF_JOBS` (default 3) levels run at once, each at the pinned thread count |
+| `make signoff` | every level with its views, the project's own checks, the macro checks on its GDS and a full `signoff run`: release 1.0 and then revision 1.1 by its ECO, and beside them the builds of revisions 1.2, 1.3 and 1.4 and of W512, whose sign-off follows once 1.0 is signed off; `SIGNOFF_JOBS` (default 3) levels run at once, each at the pinned thread count |
 
 `THREADS` sets the thread count of every tool (default 8); runs repeat
 exactly at a fixed count. A stage runs again only when the content of its
@@ -289,6 +319,14 @@ inputs changes.
 - Sign-off reads the kit's Liberty views of the SRAMs at the slow, typical and
   fast corners; DRC and LVS treat the SRAMs as black boxes, and the density
   rules are not run in the block (the chip runs them after fill).
+- Sign-off's DRC does not judge one SRAM's shapes against its neighbour's,
+  and its antenna check sees an SRAM only through its LEF. `make
+  macro-checks-LEVEL` stands in for both (`scripts/macro_checks.py`): the
+  kit's main and extra rules on windows cut around each pair of neighbouring
+  SRAMs with their layouts in place, and a copy of the kit's antenna deck,
+  made strict at run time so that a driver or diode counts only from the
+  metal that joins it, on the whole GDS. `make signoff` runs both on every
+  level; `macro-checks-cases` shows each failing on a bad case.
 - Gate-level netlists are build outputs and are not kept in the repository.
 - The two flip-flops of revision 1.1 are spare flip-flops without scan, so
   they join no chain (specification, section 3.4). Revision 1.2 scans them.
