@@ -164,17 +164,20 @@ Level    Main and extra rules at junctions   Strict antenna deck
 1.2      4 junctions, no marker              no marker
 1.3      4 junctions, no marker              2 gates, ratios 202.1 (Metal2) and 200.3 (Metal4)
 1.4      4 junctions, no marker              no marker
-W512     not run yet                         not run yet
+W512     4 junctions, no marker              2 gates in a feed SRAM, ratio 217.5 (Metal2)
 =======  ==================================  ===============================================
 
-The two gates of 1.3 are misses of the check, which fails at a ratio of
-200. The first lies in ``weight_seq.capture[1][53]_reg``, whose inputs are
+The gates of 1.3 and W512 are misses of the check, which fails at a ratio
+of 200. The first lies in ``weight_seq.capture[1][53]_reg``, whose inputs are
 output 53 of weight SRAM 1 (with its diode), the scan data, the scan
 enable and a tied reset; 199.7 of its ratio is Metal2 with no diffusion
 joined below Metal3. The second is the input buffer of
 ``feed_in_data[30]``, a port net with no driver or diode in the block, with
 195.3 of its ratio on Metal4; the pin's antenna gate area is in the LEF
-for the chip's own check. 1.3 was not rebuilt for them.
+for the chip's own check. In W512 the two gates lie inside feed SRAM 2
+(1,142.6, 86.6 and 88.2 um), beside its ``B_ADDR`` and ``B_BIST_ADDR``
+pins, with 216.6 of their ratio on Metal2; which input they belong to was
+not traced. Neither level was rebuilt for them.
 
 6. Not checked
 ==============

@@ -32,8 +32,10 @@ passed), `chukar_bfn_r1_3` (1.3, 32 passed) and `chukar_bfn_r1_4` (1.4, 32
 passed). Revision 1.1 misses three of its slack goals against 1.0 by 2.8
 to 4.7 ps, revision 1.2 its setup goal of +0.108 ns with +0.079 ns, and
 W512 its two power goals, each open in `signoff/pending` with its cause.
-The macro checks pass on every level but 1.3, where the strict antenna
-deck marks two nets at ratios of 202.1 and 200.3 against 200. 1.2 and 1.3
+The macro checks find no marker at any SRAM junction, and the strict
+antenna deck none on 1.0, 1.1, 1.2 and 1.4; it marks two nets of 1.3 at
+ratios of 202.1 and 200.3 and two gates inside a W512 feed SRAM at 217.5,
+against 200. 1.2 and 1.3
 carry the 1.1 function in the outline, ports, pins and pin order of 1.0,
 so the LEF of either drops into the place of 1.1. 1.4 keeps the ports,
 their order and the x positions of the feed and beam pins in an outline
@@ -103,7 +105,7 @@ every mode and corner, and power at the workload at typical.
 | 1.2 | OPEN, setup goal +0.108 ns | +0.079 ns | +2.286 ns | +0.051 ns | 60.85 mW | 7.58 mW | 31,497 | pass |
 | 1.3 | PASS | +0.100 ns | +2.138 ns | +0.050 ns | 66.85 mW | 8.26 mW | 31,955 | antenna: 2 nets at 202.1 and 200.3 |
 | 1.4 | PASS | +0.152 ns | +2.858 ns | +0.049 ns | 61.56 mW | 7.47 mW | 31,466 | pass |
-| W512 | OPEN, two power goals | +0.119 ns | +2.876 ns | +0.052 ns | 79.73 mW | 9.11 mW | 31,365 | not run yet |
+| W512 | OPEN, two power goals | +0.119 ns | +2.876 ns | +0.052 ns | 79.73 mW | 9.11 mW | 31,365 | antenna: 2 gates in a feed SRAM at 217.5 |
 
 The tables that follow give the specification's targets with the figures
 of the release records of the earlier layouts, in which the SRAMs abutted.
