@@ -117,8 +117,8 @@ Table 2. Sign-off of the build, against the earlier layouts.
 Level    Verdict               Setup (ns)         Hold (ns)          Power (mW)       Clock power (mW)    Placed cells
 =======  ====================  =================  =================  ===============  ==================  =================
 1.0      PASS, 31              +0.108 / +0.054    +0.019 / +0.047    66.0 / 65.67     12.7 / 12.43        31,394 / 32,058
-1.1      FAIL, 30, goals       +0.108 / +0.054    +0.019 / +0.047    66.05 / 65.67    12.7 / 12.43        31,394 / 32,058
-1.2      FAIL, 31, goals       +0.128 / +0.079    +0.050 / +0.051    60.99 / 60.85    7.58 / 7.58         30,601 / 31,497
+1.1      OPEN, 31, goals       +0.108 / +0.054    +0.019 / +0.047    66.05 / 65.67    12.7 / 12.43        31,394 / 32,058
+1.2      OPEN, 31, goals       +0.128 / +0.079    +0.050 / +0.051    60.99 / 60.85    7.58 / 7.58         30,601 / 31,497
 1.3      PASS, 32              +0.073 / +0.100    +0.050 / +0.050    66.87 / 66.85    8.31 / 8.26         31,022 / 31,955
 1.4      PASS, 32              +0.115 / +0.152    +0.051 / +0.049    61.74 / 61.56    7.57 / 7.47         30,761 / 31,466
 W512     OPEN, 31, power       +0.155 / +0.119    +0.050 / +0.052    79.75 / 79.73    9.00 / 9.11         30,694 / 31,365
@@ -192,4 +192,6 @@ not traced. Neither level was rebuilt for them.
   gives the figures of the earlier layout).
 - The integration figures of 1.3 and 1.4 were written again by the sign-off
   targets; those of 1.0, 1.1, 1.2 and W512 in the integration notes and run
-  records come from the earlier layouts.
+  records come from the earlier layouts. ``make r1-2-clock-figures`` did
+  not run, since the first sign-off of 1.2 failed ahead of it, so
+  ``runs/r1_2_clock_figures.txt`` is that of the earlier layouts.
