@@ -53,7 +53,7 @@ KIT_MAP  := $(KIT_TECH)/sg13g2.map
 KIT_LYP  := $(KIT_TECH)/sg13g2.lyp
 FLOW_KIT := $(KIT_LEFS) $(KIT_LIBS)
 
-.PHONY: tools tools-case all synth floorplan place check-floorplan check-floorplan-case check-outline-case signoff-early timing-table clean \
+.PHONY: check-arrival-cases tools tools-case all synth floorplan place check-floorplan check-floorplan-case check-outline-case signoff-early timing-table clean \
         model-test cases-check function mutants reset-check scan-check ci signoff FORCE
 
 all: place
@@ -172,7 +172,7 @@ CI_STEPS = model-test cases-check function mutants reset-check place check-floor
            check-outline-case \
            scan-check signoff-early eco-model-test eco-function r1-2-function r1-3-function \
            r1-4-check-floorplan r1-4-check-floorplan-case r1-4-check-pins r1-4-check-pins-case r1-4-signoff-early \
-           r1-4-function tools tools-case macro-checks-cases
+           r1-4-function tools tools-case macro-checks-cases check-arrival-cases
 CI_W512_STEPS = w512-model-test w512-reset-check w512-function w512-mutants w512-place w512-check-floorplan \
                 w512-check-floorplan-case w512-signoff-early w512-proofs w512-proofs-case
 
@@ -353,6 +353,14 @@ tools:
 	test -d "$(PDK_ROOT)/ihp-sg13g2" || { echo "tools: no IHP SG13G2 kit under PDK_ROOT"; missing=1; }; \
 	test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || { echo "tools: no ihp-sg13g2 platform under FLOW_HOME"; missing=1; }; \
 	test $$missing -eq 0 && echo "tools: all present"
+
+# The arrival check must fail on a spread over its bound, and a project row
+# must pass only a listed failure.
+check-arrival-cases:
+	! $(PYTHON) scripts/check_arrival.py --log tests/cases/arrival_spread_wide.log --mean-max 2.3 --spread-max 0.40
+	$(PYTHON) scripts/pending_row.py --key case-listed --status 1 --pending tests/cases/pending_rows.txt
+	! $(PYTHON) scripts/pending_row.py --key case-listed --status 0 --pending tests/cases/pending_rows.txt
+	! $(PYTHON) scripts/pending_row.py --key case-unlisted --status 1 --pending tests/cases/pending_rows.txt
 
 # A Python without pytest must stop the tool check.
 tools-case:

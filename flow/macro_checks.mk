@@ -18,7 +18,8 @@ macro_check_gds.r1_4       := build/r1_4/6_4_eco.gds
 macro_check_gds.w512       := build/w512/6_3_eco.gds
 macro_check_srams.w512     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Each check writes its own log; the target fails when either check fails.
+# Each check writes its own log. A failed check is open where signoff/pending
+# lists it under macro-junctions-LEVEL or macro-antenna-LEVEL.
 # The pattern rule is not declared phony, since make applies no pattern to a
 # phony target; no file of that name is ever made.
 .PHONY: macro-checks-cases
@@ -26,13 +27,15 @@ macro_check_srams.w512     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x
 macro-checks-%:
 	@test -n "$(macro_check_gds.$*)" || { echo "macro checks: no level $*"; exit 1; }
 	@mkdir -p $(MACRO_CHECKS)/$*
-	@status=0; \
+	@junctions=0; antenna=0; status=0; \
 	$(KLAYOUT_PY) scripts/macro_checks.py junctions --gds $(macro_check_gds.$*) --top $(DESIGN) \
 	    --macros $(or $(macro_check_srams.$*),$(MACRO_CHECK_SRAMS)) --out $(MACRO_CHECKS)/$*/junctions \
-	    --threads $(MACRO_CHECK_THREADS) > $(MACRO_CHECKS)/$*/junctions.txt 2>&1 || status=1; \
+	    --threads $(MACRO_CHECK_THREADS) > $(MACRO_CHECKS)/$*/junctions.txt 2>&1 || junctions=1; \
 	$(KLAYOUT_PY) scripts/macro_checks.py antenna --gds $(macro_check_gds.$*) --top $(DESIGN) \
-	    --out $(MACRO_CHECKS)/$*/antenna --threads $(MACRO_CHECK_THREADS) > $(MACRO_CHECKS)/$*/antenna.txt 2>&1 || status=1; \
+	    --out $(MACRO_CHECKS)/$*/antenna --threads $(MACRO_CHECK_THREADS) > $(MACRO_CHECKS)/$*/antenna.txt 2>&1 || antenna=1; \
 	cat $(MACRO_CHECKS)/$*/junctions.txt $(MACRO_CHECKS)/$*/antenna.txt; \
+	$(PYTHON) scripts/pending_row.py --key macro-junctions-$* --status $$junctions || status=1; \
+	$(PYTHON) scripts/pending_row.py --key macro-antenna-$* --status $$antenna || status=1; \
 	exit $$status
 
 # Both checks must fail on their cases: two SRAMs abutting, and an SRAM input

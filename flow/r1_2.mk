@@ -11,7 +11,7 @@ R12_MAKE   = $(MAKE) --no-print-directory BUILD=$(R12) RTL_FILES="$(R12_RTL)" FI
 R12_CONFIG := signoff/$(DESIGN)_r1_2.toml
 
 .PHONY: r1-2-place r1-2-cts r1-2-route r1-2-final r1-2-views r1-2-views-commit r1-2-clock-figures r1-2-signoff \
-        r1-2-function r1-2-picture r1-2-pictures
+        r1-2-function r1-2-picture r1-2-pictures r1-2-arrival
 
 # ============================================================================
 # Stages
@@ -103,6 +103,14 @@ r1-2-signoff: r1-2-views
 	    --work $(R12)/scan_shift
 	signoff run $(R12_CONFIG) -j $(THREADS) --out $(R12_SIGNOFF)
 	$(MAKE) --no-print-directory r1-2-clock-figures
+	$(MAKE) --no-print-directory r1-2-arrival
+
+# Register arrival targets of the specification's table for 1.2, at slow on
+# the views' parasitics
+r1-2-arrival:
+	@status=0; $(PYTHON) scripts/check_arrival.py --log $(R12)/figures/r1_2_integration_slow.log \
+	    --mean-max 2.3 --spread-max 0.40 || status=1; \
+	$(PYTHON) scripts/pending_row.py --key $(DESIGN)_r1_2-arrival --status $$status
 
 r1-2-function:
 	signoff run $(R12_CONFIG) --only lock,design -j $(THREADS) --out build/ci/r1_2_design

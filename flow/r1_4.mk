@@ -18,7 +18,7 @@ R14_MAKE    = $(MAKE) --no-print-directory BUILD=$(R14) RTL_FILES="$(R14_RTL)" F
 R14_CONFIG := signoff/$(DESIGN)_r1_4.toml
 R14_SIGNOFF := build/signoff/$(DESIGN)_r1_4
 
-.PHONY: r1-4-synth r1-4-floorplan r1-4-place r1-4-cts r1-4-route r1-4-final r1-4-views r1-4-views-commit \
+.PHONY: r1-4-arrival r1-4-synth r1-4-floorplan r1-4-place r1-4-cts r1-4-route r1-4-final r1-4-views r1-4-views-commit \
         r1-4-maps r1-4-check-floorplan r1-4-check-pins r1-4-check-pins-case r1-4-check-floorplan-case \
         r1-4-power-sources r1-4-signoff-early r1-4-function r1-4-signoff r1-4-figures r1-4-pictures r1-4-census r1-4-census-final r1-4-map-pictures \
         r1-4-shift-power r1-4-shift-power-case
@@ -134,6 +134,12 @@ r1-4-signoff: r1-4-views
 	    --work $(R14)/scan_shift
 	signoff run $(R14_CONFIG) -j $(THREADS) --out $(R14_SIGNOFF)
 	$(MAKE) --no-print-directory r1-4-figures
+	$(MAKE) --no-print-directory r1-4-arrival
+
+r1-4-arrival:
+	@status=0; $(PYTHON) scripts/check_arrival.py --log $(R14_FIG_DIR)/integration_slow.log \
+	    --mean-max 2.3 --spread-max 0.40 || status=1; \
+	$(PYTHON) scripts/pending_row.py --key $(DESIGN)_r1_4-arrival --status $$status
 
 # ============================================================================
 # Figures of the integration notes

@@ -18,7 +18,7 @@ W512_MAKE    = $(MAKE) --no-print-directory BUILD=$(W512) RTL_FILES="$(W512_RTL)
                    STAGE_WRAPPER=flow/w512/level.tcl STAGE_INPUTS="$(W512_INPUTS)" \
                    FLOORPLAN_INPUTS="$(W512_FLOORPLAN_INPUTS)"
 
-.PHONY: w512-copy w512-model-test w512-function w512-reset-check w512-synth w512-floorplan w512-place w512-cts \
+.PHONY: w512-arrival w512-copy w512-model-test w512-function w512-reset-check w512-synth w512-floorplan w512-place w512-cts \
         w512-route w512-final w512-views w512-check-floorplan w512-check-floorplan-case \
         w512-maps w512-map-pictures w512-census w512-views-commit w512-pictures \
         w512-power-sources w512-signoff-early w512-mutants w512-signoff w512-figures w512-census-final \
@@ -180,6 +180,7 @@ w512-signoff: w512-views
 	$(PYTHON) tests/scan/run_shift.py --odb $(W512)/$(W512_FINAL).odb --chains $(W512)/scan_chains.txt --threads 4 \
 	    --work $(W512)/scan_shift
 	signoff run $(W512_CONFIG) -j $(THREADS) --out $(W512_SIGNOFF)
+	$(MAKE) --no-print-directory w512-arrival
 
 # ============================================================================
 # Figures of the integration notes
@@ -245,6 +246,15 @@ w512-figures: $(W512_SIGNOFF)/report.json
 
 $(W512_SIGNOFF)/report.json:
 	@echo "run make w512-signoff first"; exit 1
+
+# Register arrival targets of W512, at slow on the views' parasitics
+w512-arrival:
+	@mkdir -p $(W512_FIG_DIR)
+	$(W512_FIG_ENV) CORNER=slow SPEF=$(W512)/views/$(DESIGN)_slow.spef \
+	    $(W512_SHARED) scripts/integration_figures.tcl > $(W512_FIG_DIR)/arrival_slow.log
+	@status=0; $(PYTHON) scripts/check_arrival.py --log $(W512_FIG_DIR)/arrival_slow.log \
+	    --mean-min 1.986 --mean-max 2.186 --spread-max 0.40 || status=1; \
+	$(PYTHON) scripts/pending_row.py --key $(DESIGN)_w512-arrival --status $$status
 
 # The path classes at sign-off against the same classes of 1.2
 w512-census-final: $(W512_SIGNOFF)/report.json

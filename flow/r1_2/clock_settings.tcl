@@ -68,3 +68,8 @@ set tree_sram_tolerance     0.06
 # A last ECO round repairs setup to this margin on the extracted block (ns),
 # where the 1.0 rounds stop at zero. The functional setup target is 0.108 ns.
 set close_setup_margin      0.15
+
+# Bound on the spread from the earliest to the latest register arrival at
+# slow, and the margin that the closing round keeps below it (ns)
+set close_arrival_spread    0.40
+set close_arrival_guard     0.02

@@ -77,6 +77,139 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ============================================================================
+# Register clock spread
+# ============================================================================
+# The tree stage reads trunk nets short, so the spread from the earliest to
+# the latest register can pass its bound once the block is extracted. The
+# branch buffer above the latest leaves, or a late leaf alone, takes the next
+# size up, and the branch above the earliest leaves the next size down.
+proc slow_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow \S+ \S+ \^ \(clock prop} [$path tag]]} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {1e9 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc register_arrivals {} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set time [slow_arrival $pin]
+        if {$time ne ""} {
+            lappend arrivals [list $time $pin]
+        }
+    }
+    return [lsort -real -index 0 $arrivals]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc tree_input_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [driver_inst [$iterm getNet]]
+        }
+    }
+    return ""
+}
+
+# Next buffer size up or down, or nothing at the end of the range
+proc buffer_step {inst direction} {
+    if {$inst eq "" || ![string match ctree_* [$inst getName]]} {
+        return ""
+    }
+    set sizes {1 2 4 8 16}
+    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+        return ""
+    }
+    set index [expr {[lsearch $sizes $size] + $direction}]
+    if {$index < 0 || $index >= [llength $sizes]} {
+        return ""
+    }
+    return sg13g2_buf_[lindex $sizes $index]
+}
+
+proc spread_of {arrivals} {
+    return [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+}
+
+set arrivals [register_arrivals]
+puts [format "ECO: register clock spread %.3f ns at slow (%.3f to %.3f)" [spread_of $arrivals] \
+    [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+set clock_swaps [dict create]
+for {set pass 1} {$pass <= 3 && [spread_of $arrivals] > $close_arrival_spread - $close_arrival_guard} {incr pass} {
+    set high [expr {[lindex $arrivals 0 0] + $close_arrival_spread - $close_arrival_guard}]
+    set low  [expr {[lindex $arrivals end 0] - $close_arrival_spread + $close_arrival_guard}]
+
+    # Leaves outside the window, by the branch above them
+    set late  [dict create]
+    set early [dict create]
+    foreach entry $arrivals {
+        lassign $entry time pin
+        set leaf [driver_inst [[sta::sta_to_db_pin $pin] getNet]]
+        if {$leaf eq ""} continue
+        set branch [tree_input_driver $leaf]
+        if {$branch eq ""} continue
+        if {$time > $high} {
+            dict set late [$branch getName] [$leaf getName] $leaf
+        } elseif {$time < $low} {
+            dict set early [$branch getName] [$leaf getName] $leaf
+        }
+    }
+
+    # A branch with several late leaves goes up a size, a single late leaf
+    # goes up alone. At the early end only a branch is slowed: a smaller
+    # leaf loads its branch less and comes out no later.
+    set swaps {}
+    foreach {sides direction} [list $late 1 $early -1] {
+        dict for {branch_name leaves} $sides {
+            set branch [$block findInst $branch_name]
+            set master [buffer_step $branch $direction]
+            if {([dict size $leaves] > 1 || $direction < 0) && $master ne ""} {
+                lappend swaps [list $branch $master]
+            } elseif {$direction > 0} {
+                dict for {leaf_name leaf} $leaves {
+                    set master [buffer_step $leaf 1]
+                    if {$master ne ""} {
+                        lappend swaps [list $leaf $master]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $swaps]} break
+    foreach swap $swaps {
+        lassign $swap inst master
+        puts "ECO: clock buffer [$inst getName] [[$inst getMaster] getName] -> $master"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict set clock_swaps [$inst getName] $master
+    }
+    set arrivals [register_arrivals]
+    puts [format "ECO: register clock spread %.3f ns at slow after pass %d (%.3f to %.3f), on the old wires" \
+        [spread_of $arrivals] $pass [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+}
+
+# ============================================================================
 # Clean database
 # ============================================================================
 # A round that finds nothing to repair passes its database on unchanged.
@@ -87,7 +220,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violation lines" \
     $source $setup_worst $hold_worst $electrical]
-if {$setup_worst >= $close_setup_margin && $hold_worst >= $repair_hold_margin && $electrical == 0} {
+if {$setup_worst >= $close_setup_margin && $hold_worst >= $repair_hold_margin && $electrical == 0
+    && ![dict size $clock_swaps]} {
     puts "ECO: $source meets its margins, written on as $target"
     write_db  $build_dir/$target.odb
     write_def $build_dir/$target.def
@@ -141,6 +275,33 @@ foreach line [split $slew_report "\n"] {
         }
     }
 }
+
+# Registers are dont_use for repair, which therefore never sizes them, and
+# it cannot always rebuffer a register output under extracted parasitics
+# (RSZ-0075). A register of drive 1 that starts a path within 0.05 ns of the
+# closing margin takes drive 2, as in the shared rounds. The repair's other
+# moves on such a path swap pins on a long net, whose incremental global
+# route then reads it short.
+set upsize_margin [expr {$close_setup_margin + 0.05}]
+set upsize [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $upsize_margin] {
+    if {[catch {get_cells -of_objects [get_property $path_end startpoint]} register] || [llength $register] != 1} continue
+    set master [get_property $register ref_name]
+    if {![regexp {^(sg13g2_s?dfrbpq)_1$} $master -> family]} continue
+    set name [get_full_name $register]
+    if {![dict exists $upsize $name]} {
+        dict set upsize $name [list $register $master ${family}_2 [get_property $path_end slack]]
+    }
+}
+
+# A replacement frees the paths found, so the registers change after the walk.
+dict for {name change} $upsize {
+    lassign $change register master larger slack
+    replace_cell $register $larger
+    puts [format "ECO: %s %s -> %s, start of a path at %.3f ns" $name $master $larger $slack]
+}
+puts "ECO: [dict size $upsize] registers upsized"
 
 # Repair can stop on a net whose incremental global route is stale under
 # the extracted parasitics (RSZ-0074). It then runs again without buffering,
