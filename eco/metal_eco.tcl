@@ -72,6 +72,17 @@ foreach net [$block getNets] {
 }
 set base_before [base_signature $block]
 
+# Spare pins without a net, which release 1.0 routed over
+array set open_before {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} {
+            set open_before([$inst getName]/[[$iterm getMTerm] getName]) 1
+        }
+    }
+}
+
 # The global router follows every change from here on.
 global_route -start_incremental
 
@@ -461,10 +472,250 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_$target.rpt
 
+# Held nets
+# The port budgets count from the register nearest to the mean clock
+# arrival, a choice that a change of 0.01 ps in the tree can move, and port
+# paths are the worst paths of the shift mode and of the typical corner.
+# Left to itself, the router reroutes clock wires and their neighbours and
+# runs new wires beside both. So every net that the change leaves alone
+# gives its wire and guides up for obstructions of the same shapes while
+# the touched nets are routed, and gets them back afterwards. A signal net
+# that crosses a spare pin without a net is left free to move, since a wire
+# may cross a free pin but not a connected one. Shapes of clock nets and
+# port paths on the upper layers are widened by two tracks to keep new
+# wires off the tracks beside them.
+array set guard_tracks {Metal3 2 Metal4 2 Metal5 2}
+
+# Nets from each input port to the first registers and from the last
+# registers to each output port
+proc port_path_nets {block} {
+    array set stop {}
+    foreach cell [all_registers -cells] {
+        set stop([[sta::sta_to_db_inst $cell] getName]) 1
+    }
+    set found {}
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend queue [list $net [$bterm getIoType]]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net direction
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] 1
+        set forward [expr {$direction eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[info exists stop([$inst getName])] || [[$inst getMaster] isBlock]} continue
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} continue
+                if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend queue [list $next $direction]
+                }
+            }
+        }
+    }
+    return $found
+}
+set port_nets [port_path_nets $block]
+
+# Shapes of a wire as {layer x1 y1 x2 y2}
+proc wire_rects {wire} {
+    set rects {}
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set shape [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [odb::dbWirePathShape_shape_get $shape]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getVia]
+                }
+                lassign [$box getViaXY] x y
+                foreach part [$via getBoxes] {
+                    lappend rects [list [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                                                             [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+                }
+                continue
+            }
+            lappend rects [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $rects
+}
+
+# Minimum-area patches of each routed net, which the wire path iterator
+# leaves out, read from the database written as DEF
+proc wire_patches {def_file} {
+    set tech [ord::get_db_tech]
+    set patches [dict create]
+    set file [open $def_file r]
+    set in_nets 0
+    set net ""
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        regexp {^\s*- (\S+)} $line -> net
+        set point {(\w+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
+        if {[regexp $point $line -> layer x y x1 y1 x2 y2]} {
+            dict lappend patches $net [list [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+                                                                     [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    close $file
+    return $patches
+}
+
+# A shape widened by the guard of its layer
+proc guarded {rect} {
+    lassign $rect layer x1 y1 x2 y2
+    if {![info exists ::guard_tracks([$layer getName])]} {
+        return $rect
+    }
+    set reach [expr {$::guard_tracks([$layer getName]) * [$layer getPitch]}]
+    return [list $layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+}
+
+# A net's guides, to be made again after routing
+proc guide_records {net} {
+    return [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] \
+             [$guide isConnectedToTerm]
+    }]
+}
+
+# Whether a shape on a pin access layer overlaps one of the boxes
+proc overlaps {rect boxes} {
+    lassign $rect layer x1 y1 x2 y2
+    if {[$layer getName] ni {Metal1 Via1 Metal2}} {
+        return 0
+    }
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Pins that the change connects for the first time, with room for an
+# access via
+array set is_touched {}
+set connected_pins {}
+set pin_margin [expr {round(0.2 * $dbu)}]
+foreach net $touched {
+    set is_touched([$net getName]) 1
+    foreach iterm [$net getITerms] {
+        if {![info exists open_before([[$iterm getInst] getName]/[[$iterm getMTerm] getName])]} continue
+        set box [$iterm getBBox]
+        lappend connected_pins [list [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+                                     [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
+    }
+}
+
+set patch_def $eco_dir/${target}_patches.def
+write_def $patch_def
+set patches [wire_patches $patch_def]
+file delete $patch_def
+
+set held {}
+set obstructions {}
+set freed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [info exists is_touched([$net getName])]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set guard [expr {$clock || [dict exists $port_nets [$net getName]]}]
+    set rects [wire_rects $wire]
+    if {[dict exists $patches [$net getName]]} {
+        lappend rects {*}[dict get $patches [$net getName]]
+    }
+    if {!$clock && [lsearch [lmap rect $rects {overlaps $rect $connected_pins}] 1] >= 0} {
+        lappend freed [$net getName]
+        continue
+    }
+    foreach rect $rects {
+        if {$guard} {
+            set rect [guarded $rect]
+        }
+        lappend obstructions [odb::dbObstruction_create $block {*}$rect]
+    }
+    lappend held $net $wire [guide_records $net]
+    $wire detach
+    $net clearGuides
+}
+puts "ECO: [expr {[llength $held] / 3}] nets held as [llength $obstructions] obstructions, free to move: $freed"
+
+# Metal2 runs over the pins of every row, so the routed nets take it only
+# in a window around their own pins and run on Metal3 to Metal5 between.
+set pin_window [expr {round(3.0 * $dbu)}]
+set windows {}
+foreach net [concat $touched [lmap name $freed {$block findNet $name}]] {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend windows [list [expr {[$box xMin] - $pin_window}] [expr {[$box yMin] - $pin_window}] \
+                              [expr {[$box xMax] + $pin_window}] [expr {[$box yMax] + $pin_window}]]
+    }
+}
+set die   [$block getDieArea]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set edges [lsort -integer -unique [concat [$die yMin] [$die yMax] {*}[lmap box $windows {lindex $box 1}] \
+                                                                  {*}[lmap box $windows {lindex $box 3}]]]
+foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+    set open {}
+    foreach box $windows {
+        lassign $box x1 y1 x2 y2
+        if {$y1 < $top && $y2 > $bottom} {
+            lappend open [list $x1 $x2]
+        }
+    }
+    set x [$die xMin]
+    foreach gap [lsort -integer -index 0 $open] {
+        lassign $gap x1 x2
+        if {$x1 > $x} {
+            lappend obstructions [odb::dbObstruction_create $block $metal2 $x $bottom $x1 $top]
+        }
+        set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$die xMax]} {
+        lappend obstructions [odb::dbObstruction_create $block $metal2 $x $bottom [$die xMax] $top]
+    }
+}
+puts "ECO: Metal2 open in [llength $windows] pin windows"
+
 detailed_route \
     -output_drc $eco_dir/reports/${target}_drc.rpt \
     -output_maze $eco_dir/reports/${target}_maze.log \
     -verbose 1
+
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+foreach {net wire guides} $held {
+    if {[$net getWire] ne "NULL"} {
+        error "metal ECO: the router wired the held net [$net getName]"
+    }
+    $wire attach $net
+    foreach record [lreverse $guides] {
+        lassign $record layer via box congested jumper term
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+}
 
 # Diodes would add cells, so an antenna fault stops the stage.
 set antenna_faults [check_antennas -report_file $eco_dir/reports/${target}_antennas.rpt]
