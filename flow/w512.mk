@@ -13,8 +13,9 @@ W512_FINAL  := 6_3_eco
 W512_SRAMS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 W512_INPUTS := flow/w512/level.tcl flow/w512/settings.tcl
 W512_FLOORPLAN_INPUTS := flow/w512/floorplan.tcl views/chukar_bfn.lef
+W512_CTS_INPUTS := flow/r1_2/cts.tcl flow/r1_2/clock_settings.tcl flow/w512/clock_settings.tcl
 W512_MAKE    = $(MAKE) --no-print-directory BUILD=$(W512) RTL_FILES="$(W512_RTL)" FINAL=$(W512_FINAL) \
-                   SRAMS="$(W512_SRAMS)" CTS_SCRIPT=flow/r1_2/cts.tcl CTS_SETTINGS=flow/r1_2/clock_settings.tcl \
+                   SRAMS="$(W512_SRAMS)" CTS_SCRIPT=flow/w512/cts.tcl CTS_SETTINGS="$(W512_CTS_INPUTS)" \
                    STAGE_WRAPPER=flow/w512/level.tcl STAGE_INPUTS="$(W512_INPUTS)" \
                    FLOORPLAN_INPUTS="$(W512_FLOORPLAN_INPUTS)"
 

@@ -594,7 +594,6 @@ MACRO chukar_bfn
   PIN feed_in_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -637,7 +636,6 @@ MACRO chukar_bfn
   PIN feed_in_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -648,6 +646,7 @@ MACRO chukar_bfn
   PIN feed_in_data[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -767,6 +766,7 @@ MACRO chukar_bfn
   PIN feed_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
