@@ -25,7 +25,7 @@ CTS_SCRIPT   ?= flow/cts.tcl
 CTS_SETTINGS ?=
 
 $(eval $(call stamp,cts,$(CTS_SCRIPT) $(CTS_SETTINGS) $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
-$(eval $(call stamp,route,flow/route.tcl flow/macro_diodes.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,route,flow/route.tcl flow/macro_diodes.tcl flow/antenna_recheck.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,gds,$(STREAM_FILES)))
 
@@ -74,7 +74,7 @@ eco-gds: $(BUILD)/$(FINAL).gds
 
 $(eval $(call stamp,extract,flow/extract.tcl flow/settings.tcl flow/backend_settings.tcl \
                             $(KIT_LEFS) $(RCX_RULES) $(STAGE_INPUTS)))
-$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/antenna_recheck.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 $(eval $(call stamp,eco-gds,$(STREAM_FILES)))
 
 define extract_rule

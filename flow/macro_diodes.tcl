@@ -13,6 +13,10 @@
 # and its diffusion joins them on Metal1.
 # A diode is set at its pin and legalized with the rest, so that it lands in
 # the first free row beside the pin.
+#
+# Where a level's settings ask for it, each cell input on an input port's
+# net gets a diode too (macro_diode_port_inputs). The port's wire reaches its
+# buffer from the edge, often on Metal4, with no diffusion of the block on it.
 
 set diode_block  [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $route_antenna_diode]
@@ -46,6 +50,10 @@ set diode_pins {}
 set diode_macro_inputs 0
 set diode_cell_inputs  0
 set diode_tied         0
+set diode_port_inputs  0
+if {![info exists macro_diode_port_inputs]} {
+    set macro_diode_port_inputs 0
+}
 foreach inst [$diode_block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -64,6 +72,19 @@ foreach inst [$diode_block getInsts] {
                 lappend diode_pins [list $net {*}[$load getAvgXY]]
                 incr diode_cell_inputs
             }
+        }
+    }
+}
+
+# Input ports
+if {$macro_diode_port_inputs} {
+    foreach bterm [$diode_block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+            lappend diode_pins [list $net {*}[$load getAvgXY]]
+            incr diode_port_inputs
         }
     }
 }
@@ -88,6 +109,7 @@ set diode_report [open $build_dir/reports/macro_diodes.rpt w]
 foreach line [list \
     [format "macro inputs on driven nets   %6d" $diode_macro_inputs] \
     [format "cell inputs driven by macros  %6d" $diode_cell_inputs] \
+    [format "cell inputs on input ports    %6d" $diode_port_inputs] \
     [format "diodes placed                 %6d" $diode_count] \
     [format "macro inputs tied, left out   %6d" $diode_tied]] {
     puts "macro_diodes: $line"

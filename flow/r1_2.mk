@@ -19,7 +19,7 @@ R12_CONFIG := signoff/$(DESIGN)_r1_2.toml
 # After the two ECO rounds of release 1.0, a closing round of its own
 # repairs setup to a margin on the extraction of 6_2_eco.
 $(foreach corner,slow fast,$(eval $(call extract_rule,6_2_eco,$(corner))))
-$(eval $(call stamp,eco-close,flow/r1_2/eco.tcl flow/r1_2/clock_settings.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
+$(eval $(call stamp,eco-close,flow/r1_2/eco.tcl flow/antenna_recheck.tcl flow/r1_2/clock_settings.tcl $(BACKEND_TCL) $(FLOW_KIT) $(STAGE_INPUTS)))
 
 $(BUILD)/$(R12_FINAL).odb: $(BUILD)/extract/6_2_eco/$(DESIGN)_slow.spef $(BUILD)/extract/6_2_eco/$(DESIGN)_fast.spef \
                            $(STAMPS)/eco-close.sha256

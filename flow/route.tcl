@@ -146,6 +146,11 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         -output_maze $build_dir/reports/route_maze.log \
         -verbose 1
 }
+
+# Pins near the limit, where a level asks for it
+if {[info exists route_antenna_recheck] && $route_antenna_recheck} {
+    source flow/antenna_recheck.tcl
+}
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 
 # ============================================================================

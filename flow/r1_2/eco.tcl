@@ -367,6 +367,10 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         -verbose 1
 }
 
+# Pins near the limit, where a level asks for it
+if {[info exists route_antenna_recheck] && $route_antenna_recheck} {
+    source flow/antenna_recheck.tcl
+}
 check_antennas -report_file $build_dir/reports/${target}_antennas.rpt
 
 filler_placement $finish_fill_cells

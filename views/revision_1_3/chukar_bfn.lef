@@ -466,6 +466,7 @@ MACRO chukar_bfn
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 1.4508 LAYER Metal3 ;
     PORT
@@ -509,8 +510,9 @@ MACRO chukar_bfn
   PIN feed_in_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  1581.5 713.7 1581.7 714.42 ;
@@ -530,6 +532,7 @@ MACRO chukar_bfn
   PIN feed_in_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -617,6 +620,7 @@ MACRO chukar_bfn
   PIN feed_in_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -660,6 +664,7 @@ MACRO chukar_bfn
   PIN feed_in_data[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -670,6 +675,7 @@ MACRO chukar_bfn
   PIN feed_in_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -724,6 +730,7 @@ MACRO chukar_bfn
   PIN feed_in_data[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -734,7 +741,7 @@ MACRO chukar_bfn
   PIN feed_in_data[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNADIFFAREA 4.0308 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -800,7 +807,7 @@ MACRO chukar_bfn
   PIN feed_in_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNADIFFAREA 4.0308 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
     PORT
@@ -864,6 +871,7 @@ MACRO chukar_bfn
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -874,6 +882,7 @@ MACRO chukar_bfn
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 1.4508 LAYER Metal3 ;
     PORT
@@ -884,6 +893,7 @@ MACRO chukar_bfn
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1092 LAYER Metal3 ;
     PORT
@@ -894,6 +904,7 @@ MACRO chukar_bfn
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -904,6 +915,7 @@ MACRO chukar_bfn
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -914,6 +926,7 @@ MACRO chukar_bfn
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -924,6 +937,7 @@ MACRO chukar_bfn
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -934,6 +948,7 @@ MACRO chukar_bfn
   PIN scan_in[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -944,6 +959,7 @@ MACRO chukar_bfn
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -954,6 +970,7 @@ MACRO chukar_bfn
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
@@ -964,6 +981,7 @@ MACRO chukar_bfn
   PIN scan_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1807 LAYER Metal3 ;
     PORT
