@@ -27,23 +27,23 @@ chukar_bfn_eco,core_area_um2,2.24883e+06
 chukar_bfn_eco,die_area_um2,2.27974e+06
 chukar_bfn_eco,excepted_endpoints,6
 chukar_bfn_eco,exceptions,6
-chukar_bfn_eco,hold_change_func_fast_1p32V_m40C_ns,4.8e-05
-chukar_bfn_eco,hold_change_func_slow_1p08V_125C_ns,0.001683
-chukar_bfn_eco,hold_change_func_typ_1p20V_25C_ns,0.000973
-chukar_bfn_eco,hold_change_shift_fast_1p32V_m40C_ns,4.9e-05
-chukar_bfn_eco,hold_change_shift_slow_1p08V_125C_ns,0.001683
-chukar_bfn_eco,hold_change_shift_typ_1p20V_25C_ns,0.000974
-chukar_bfn_eco,hold_slack_ns,0.047548
+chukar_bfn_eco,hold_change_func_fast_1p32V_m40C_ns,3.3e-05
+chukar_bfn_eco,hold_change_func_slow_1p08V_125C_ns,0.000134
+chukar_bfn_eco,hold_change_func_typ_1p20V_25C_ns,8.8e-05
+chukar_bfn_eco,hold_change_shift_fast_1p32V_m40C_ns,3.3e-05
+chukar_bfn_eco,hold_change_shift_slow_1p08V_125C_ns,0.000134
+chukar_bfn_eco,hold_change_shift_typ_1p20V_25C_ns,8.9e-05
+chukar_bfn_eco,hold_slack_ns,0.047532
 chukar_bfn_eco,max_delays_ns,2
 chukar_bfn_eco,period_ns,7.27
 chukar_bfn_eco,power_mw,66.0475
 chukar_bfn_eco,setup_change_func_fast_1p32V_m40C_ns,0
-chukar_bfn_eco,setup_change_func_slow_1p08V_125C_ns,0.000143
-chukar_bfn_eco,setup_change_func_typ_1p20V_25C_ns,-0.00281
-chukar_bfn_eco,setup_change_shift_fast_1p32V_m40C_ns,-4.5e-05
-chukar_bfn_eco,setup_change_shift_slow_1p08V_125C_ns,-0.003865
-chukar_bfn_eco,setup_change_shift_typ_1p20V_25C_ns,-0.004687
-chukar_bfn_eco,setup_slack_ns,0.054108
+chukar_bfn_eco,setup_change_func_slow_1p08V_125C_ns,-0.000299
+chukar_bfn_eco,setup_change_func_typ_1p20V_25C_ns,-0.000936
+chukar_bfn_eco,setup_change_shift_fast_1p32V_m40C_ns,8.3e-05
+chukar_bfn_eco,setup_change_shift_slow_1p08V_125C_ns,2.7e-05
+chukar_bfn_eco,setup_change_shift_typ_1p20V_25C_ns,1.3e-05
+chukar_bfn_eco,setup_slack_ns,0.053666
 chukar_bfn_eco,synth_cells,30432
 chukar_bfn_eco,timed_endpoints,16515
 chukar_bfn_eco,wire_length_um,1.78226e+06
