@@ -75,7 +75,7 @@ chukar_bfn_r1_3,bench_window_start_ns,6406
 chukar_bfn_r1_3,cell_area_um2,453620
 chukar_bfn_r1_3,core_area_um2,2.24883e+06
 chukar_bfn_r1_3,die_area_um2,2.27974e+06
-chukar_bfn_r1_3,excepted_endpoints,6
+chukar_bfn_r1_3,excepted_endpoints,8
 chukar_bfn_r1_3,exceptions,6
 chukar_bfn_r1_3,hold_slack_ns,0.050155
 chukar_bfn_r1_3,max_delays_ns,2
