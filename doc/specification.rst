@@ -347,7 +347,11 @@ therefore gets an ``sg13g2_antennanp`` diode beside it (830 in release 1.0:
 480 SRAM inputs and 350 cell inputs). SRAM inputs tied to a constant get
 none, since their tie cell stands within 30 um of its loads and its
 diffusion joins the net on Metal1. The antenna deck of the macro checks
-(section 6) judges the result with the SRAM layouts in place.
+(section 6) judges the result with the SRAM layouts in place. That deck adds
+Metal1 into each layer's sum, where the router's check starts at Metal2,
+so revision 1.3 also puts a diode beside each input-port buffer and, after
+routing and each ECO round, beside every pin within 10 % of the router's
+limit.
 
 4.4 Clock tree
 --------------
@@ -831,14 +835,19 @@ SRAM branch after the feeder   4            0.60 ns   1.23 ns
 The budget puts the mean register arrival near 2.0 ns against the target
 of 2.3 ns, and the SRAM pins 0.7 ns earlier. The far SRAM sets the floor:
 it is 2.8 mm from the pin, and its registers come 0.70 ns after it. On the
-extracted block of the build of commit 33c8922 the mean register arrival is
-2.086 ns, the registers span 0.385 ns and the SRAM advance is 0.787 ns
-(integration notes, section 11).
+extracted block of the staged build of the macro-gap layout the mean
+register arrival is 2.071 ns, the registers span 0.366 ns and the SRAM
+advance is 0.740 ns (closure record of the macro-gap layouts).
 
 After the two ECO rounds of release 1.0, which repair to zero slack, a
 closing round of the same kind repairs setup to a margin of 0.15 ns on the
 extraction of ``6_2_eco``. Its result, ``6_3_eco``, is the database that
-sign-off reads.
+sign-off reads. The tree stage reads trunk nets short, so the round first
+measures the register spread at slow on the extracted block and, where it
+passes 0.38 ns, moves the branch buffer above the latest leaves one size up
+and the branch above the earliest leaves one size down. Repair never sizes
+the scan flip-flops, so the round also gives drive 2 to a drive-1 register
+that starts a path within 0.05 ns of its margin.
 
 Table 16. Clock power budget of revision 1.2, typical corner, workload.
 
@@ -1549,7 +1558,11 @@ Clock
    could buy the read at most 0.17 ns. The tree therefore keeps one advance
    for both macro kinds, 0.70 ns within 0.06 ns at the tree stage. The mean
    register arrival must stay within 0.10 ns of 1.2's 2.086 ns at slow with
-   the sg13g2_buf_4 drive, so that the chip's clock balance holds.
+   the sg13g2_buf_4 drive, so that the chip's clock balance holds. On the
+   W512 placement the registers stand too far apart for eight to a leaf
+   within 1.2's cluster spans, so W512 clusters leaves over 300 um and
+   branches over 600 um (width plus height), spaces the feeder's repeaters
+   1,000 um apart, and drives each SRAM clock pin from an sg13g2_buf_4 leaf.
 
 Each idea is judged at placement (density by column, global-route
 congestion, slack at slow on the flow's estimate by class) and at the tree
@@ -1590,19 +1603,16 @@ A target that three different attempts miss stays open with its best
 figure and its cause, and W512 is then not released.
 
 As built, the placer spread the end columns inward by itself and kept the
-lanes within 45 um of their 1.2 places, and the flow of 1.2 ran unchanged
-in the W512 floorplan (run record of W512). The sign-off of attempt 1
-measured functional setup at slow of +0.155 ns, on stage 9 of the
-accumulator, hold +0.050 ns, a mean register arrival of 2.128 ns with a
-spread of 0.399 ns, a weight SRAM advance of 0.79 ns and a static drop of
-0.161 %. The weight read kept +0.506 ns, as planned, while stage 0 lost
-0.55 to 0.85 ns to the longer paths from the centre to the end macros and
-keeps more than 1.5 ns. The power goals are missed: 79.75 mW in total and
-9.00 mW in the clock network over the W512 window. They were scaled from
-1.2's figure over its whole workload run, in which the sequencer issues in
-about 77 % of the cycles, and over the window of that run 1.2 itself draws
-77.29 mW and 8.69 mW. The macros alone draw 34.1 mW when a word issues in
-every cycle. Both goals stay open with their figures.
+lanes within 45 um of their 1.2 places. On the layout with the macro gap
+(closure record of the macro-gap layouts), the sign-off of the staged build
+measured functional setup at slow of +0.184 ns, hold +0.051 ns, a mean
+register arrival of 2.083 ns with a spread of 0.332 ns and a static drop of
+0.211 %. The tree has 615 buffers and its network draws 8.29 mW over the
+W512 window, within its goal. The total power goal is missed at 78.93 mW.
+It was scaled from 1.2's figure over its whole workload run, in which the
+sequencer issues in about 77 % of the cycles, and over the window of that
+run 1.2 itself draws 77.29 mW. The macros alone draw 34.1 mW when a word
+issues in every cycle. The goal stays open with its figure.
 
 8. Integration notes
 ====================

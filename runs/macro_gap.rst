@@ -138,8 +138,9 @@ Four goals are open in ``signoff/pending``, each after one attempt:
   from the register that ``at_mean_arrival`` finds at the mean clock
   arrival. The ECO moved that mean by 0.2 to 0.4 ps, the reference became
   another register (``ingest.input_data[8]_reg`` gave way to
-  ``weight_seq.capture[2][1]_reg``), and its clock path shares less with
-  the capture registers, so less reconvergence credit is returned.
+  ``weight_seq.capture[2][1]_reg``). The closure record of the macro-gap
+  layouts splits each change into reference latency and data path; no
+  reconvergence credit applies on these paths in either level.
 - 1.2, functional setup at slow +0.079 ns against +0.108 ns, the figure of
   1.1 when the target was set; 1.1 of this build reads +0.054 ns. The
   closing round stopped on RSZ-0074 and repaired without buffering, to
