@@ -22,8 +22,9 @@ was signed off with its two power goals open, the second stopped in the
 closing ECO round in a scratch clone (its row gives the extraction of
 ``6_2_eco``), the third stopped at the tree stage, and the fourth ran in a
 scratch clone to its sign-off. Its last row is the release build of all six
-levels, in which W512 stayed open on its power goals. The last six rows are
-the build of all six levels with the macro gap and the SRAM pin diodes.
+levels, in which W512 stayed open on its power goals. The next six rows are
+the build of all six levels with the macro gap and the SRAM pin diodes,
+and the last five the staged builds of the closure round on those layouts.
 
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================
 Run                Stage       Setup WNS   TNS       Hold WNS  Overflow  DRC       Area um2      Record
@@ -65,4 +66,9 @@ gap 1.2, 8665241   sign-off    +0.079      0         +0.051    0         0, 0   
 gap 1.3, 8665241   sign-off    +0.100      0         +0.050    0         0, 0      459,103       macro_gap.rst
 gap 1.4, 8665241   sign-off    +0.152      0         +0.049    0         0, 0      453,613       macro_gap.rst
 gap W512, 8665241  sign-off    +0.119      0         +0.052    0         0, 0      452,829       macro_gap.rst
+close 1.1          sign-off    +0.054      0         +0.048    n/a       0, 0      472,766       gap_closure.rst
+close 1.2          sign-off    +0.176      0         +0.050    0         0, 0      454,389       gap_closure.rst
+close 1.3          sign-off    +0.155      0         +0.038    0         0, 0      459,680       gap_closure.rst
+close 1.4          sign-off    +0.164      0         +0.048    0         0, 0      453,645       gap_closure.rst
+close W512         sign-off    +0.184      0         +0.051    0         0, 0      448,970       gap_closure.rst
 =================  ==========  ==========  ========  ========  ========  ========  ============  ====================

@@ -17,25 +17,25 @@ and south edges (weight macros at the ends, feed macros 1.92 um from them
 beside the centre channels), the logic band between them. The layouts of
 the other levels and of the earlier releases are in their records.
 
-**Status: release 1.0, revision 1.3 and revision 1.4 signed off on the
-current layouts; revisions 1.1 and 1.2 and derivative W512 open on goals;
-no release record yet for these layouts.** Every level now places the
-feed SRAMs of each row 1.92 um from the weight SRAMs and puts antenna
-diodes at the SRAM pins (`runs/macro_gap.rst`). The layouts of the earlier
-release records abut the SRAMs, which breaks the kit's rule M3.a where
-their Metal3 meets, and leave SRAM address nets above the antenna limit.
-Sign-off reads the SRAMs as black boxes and showed neither, so those
-records are superseded; `make macro-checks-LEVEL` now reads the SRAM
-layouts. The build of the current flow (a clone at commit 8665241, staged
-as its record gives) printed `SIGNOFF PASS` for `chukar_bfn` (1.0, 31
-passed), `chukar_bfn_r1_3` (1.3, 32 passed) and `chukar_bfn_r1_4` (1.4, 32
-passed). Revision 1.1 misses three of its slack goals against 1.0 by 2.8
-to 4.7 ps, revision 1.2 its setup goal of +0.108 ns with +0.079 ns, and
-W512 its two power goals, each open in `signoff/pending` with its cause.
-The macro checks find no marker at any SRAM junction, and the strict
-antenna deck none on 1.0, 1.1, 1.2 and 1.4; it marks two nets of 1.3 at
-ratios of 202.1 and 200.3 and two gates inside a W512 feed SRAM at 217.5,
-against 200. 1.2 and 1.3
+**Status: on staged builds of the current flow, release 1.0 and revisions
+1.1 to 1.4 sign off and derivative W512 is open on its total power goal;
+no release record yet for these layouts.** Every level places the feed
+SRAMs of each row 1.92 um from the weight SRAMs and puts antenna diodes at
+the SRAM pins (`runs/macro_gap.rst`); the layouts of the earlier release
+records abut the SRAMs, which breaks the kit's rule M3.a, so those records
+are superseded. The closure round on these layouts (`runs/gap_closure.rst`)
+gave 1.1 a metal ECO that routes its nets with every other net held, the
+closing ECO round of 1.2 to W512 drive-2 registers and a trim of the
+register clock spread, 1.3 diodes at its input ports and a recheck of pins
+near the antenna limit, and W512 tree settings of its own. Each level was
+built from the stage that its change reached, in a clone of its own with a
+copy of the macro-gap build, at `THREADS=8`, and signed off there:
+`SIGNOFF PASS` for 1.1, 1.2, 1.3 and 1.4, and `SIGNOFF OPEN
+chukar_bfn_w512: 31 passed; open: goals` (78.93 mW against 70.0 mW, the
+one row of `signoff/pending`). Release 1.0 is unchanged and keeps its
+`SIGNOFF PASS` of the macro-gap build. The macro checks pass on every
+level. One uninterrupted `make signoff` of a clean checkout has not been
+run on these layouts. 1.2 and 1.3
 carry the 1.1 function in the outline, ports, pins and pin order of 1.0,
 so the LEF of either drops into the place of 1.1. 1.4 keeps the ports,
 their order and the x positions of the feed and beam pins in an outline
@@ -78,7 +78,7 @@ the place of 1.2 on the same chip. The west half of both macro rows stands
 24 um east of the core edge, which leaves a corridor of rows for the clock
 and scan input wires beside the taller north-west macro. Its RTL, model,
 cases and bench are made from the 1.1 sources by the patches in `w512/`.
-W512 is not signed off and not released: its two power goals are open
+W512 is not signed off and not released: its total power goal is open
 (below). One uninterrupted `make signoff THREADS=8` of all six levels side
 by side, in a clean clone of commit 8cf3f7b with an empty build folder,
 printed `SIGNOFF PASS` for the five released levels, with every GDS view
@@ -86,26 +86,29 @@ equal to its release record byte for byte, and `SIGNOFF OPEN
 chukar_bfn_w512: 31 passed; open: goals`, in 5 hours 28 minutes at a peak of
 23.9 GB (`runs/release_w512.rst`).
 
-The run records are `runs/macro_gap.rst` (the current layouts of every level), `runs/r1_2.rst`, `runs/r1_3.rst`, `runs/r1_4.rst` and `runs/w512.rst`; the release
+The run records are `runs/gap_closure.rst` and `runs/macro_gap.rst` (the current layouts of every level), `runs/r1_2.rst`, `runs/r1_3.rst`, `runs/r1_4.rst` and `runs/w512.rst`; the release
 records are `runs/release_w512.rst` (the build of all six levels), `runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`,
 `runs/release_1_1.rst` and `runs/release.rst`.
 
 ## Targets and results
 
-Table rows below give the figures of each level in the build of the
-current flow (`runs/macro_gap.rst`), from the sign-off of `6_2_eco` for
+Table rows below give the figures of each level from its staged sign-off
+(`runs/gap_closure.rst`; 1.0 from the macro-gap build), on `6_2_eco` for
 1.0, `7_metal_eco` for 1.1, `6_3_eco` for 1.2, 1.3 and W512 and `6_4_eco`
 for 1.4. Setup is functional at slow (1.3 at 6.666 ns), hold the worst of
-every mode and corner, and power at the workload at typical.
+every mode and corner, power at the workload at typical, and arrival the
+mean and spread of the register clock arrival at slow with an
+`sg13g2_buf_4` at the clock pin (targets for 1.2 and 1.4 at most 2.3 and
+0.40 ns, for W512 1.986 to 2.186 and 0.40 ns).
 
-| Level | Sign-off | Setup | Shift setup | Hold | Power | Clock power | Placed cells | Macro checks |
-|---|---|---|---|---|---|---|---|---|
-| 1.0 | PASS | +0.054 ns | +2.222 ns | +0.047 ns | 65.67 mW | 12.43 mW | 32,058 | pass |
-| 1.1 | OPEN, three slack goals | +0.054 ns | +2.219 ns | +0.047 ns | 65.67 mW | 12.43 mW | 32,058 | pass |
-| 1.2 | OPEN, setup goal +0.108 ns | +0.079 ns | +2.286 ns | +0.051 ns | 60.85 mW | 7.58 mW | 31,497 | pass |
-| 1.3 | PASS | +0.100 ns | +2.138 ns | +0.050 ns | 66.85 mW | 8.26 mW | 31,955 | antenna: 2 nets at 202.1 and 200.3 |
-| 1.4 | PASS | +0.152 ns | +2.858 ns | +0.049 ns | 61.56 mW | 7.47 mW | 31,466 | pass |
-| W512 | OPEN, two power goals | +0.119 ns | +2.876 ns | +0.052 ns | 79.73 mW | 9.11 mW | 31,365 | antenna: 2 gates in a feed SRAM at 217.5 |
+| Level | Sign-off | Setup | Shift setup | Hold | Power | Clock power | Arrival | Placed cells | Macro checks |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | PASS | +0.054 ns | +2.222 ns | +0.047 ns | 65.67 mW | 12.43 mW | | 32,058 | pass |
+| 1.1 | PASS | +0.054 ns | +2.222 ns | +0.048 ns | 65.67 mW | 12.42 mW | | 32,058 | pass |
+| 1.2 | PASS | +0.176 ns | +2.290 ns | +0.050 ns | 60.88 mW | 7.61 mW | 2.071 / 0.366 ns | 31,495 | pass |
+| 1.3 | PASS | +0.155 ns | +2.083 ns | +0.038 ns | 66.80 mW | 8.24 mW | | 32,025 | pass |
+| 1.4 | PASS | +0.164 ns | +2.852 ns | +0.048 ns | 61.56 mW | 7.47 mW | 2.024 / 0.300 ns | 31,467 | pass |
+| W512 | OPEN, total power | +0.184 ns | +3.143 ns | +0.051 ns | 78.93 mW | 8.29 mW | 2.083 / 0.332 ns | 31,147 | pass |
 
 The tables that follow give the specification's targets with the figures
 of the release records of the earlier layouts, in which the SRAMs abutted.
@@ -166,9 +169,7 @@ the views of `6_3_eco`, and `make r1-2-clock-figures` writes them with the
 tree's power by part, cells by level and wire by layer into
 `runs/r1_2_clock_figures.txt`. The flow's slack agrees with sign-off's on
 the same database; the table per database, mode and corner for 1.0 is in
-`runs/flow_vs_signoff.rst`. The rows of `signoff/pending` are the two power
-goals of W512, three slack goals of 1.1 against 1.0 and the setup goal of
-1.2, all of the current layouts.
+`runs/flow_vs_signoff.rst`.
 
 Revision 1.4 has targets of its own in the lower outline (specification,
 Table 25). Its figures come from the release run of the clean build of
@@ -194,11 +195,12 @@ commit 2357851, equal to those of the build of commit 521d8da.
 
 W512 has targets of its own in the outline of 1.0 (specification, Table
 30). Its figures come from the sign-off of the main build of attempt 1
-(`runs/w512.rst`), against 1.2's sign-off. The two power goals are open in
-`signoff/pending`: they were scaled from 1.2's average over its whole
-workload run, and 1.2 itself draws 77.29 mW and 8.69 mW in the clock over
-the measurement window of that run, where the sequencer issues in every
-cycle as it does in the W512 window.
+(`runs/w512.rst`), against 1.2's sign-off. On the current layout the clock
+network meets its goal at 8.29 mW and the total power goal stays open in
+`signoff/pending` at 78.93 mW: it was scaled from 1.2's average over its
+whole workload run, and 1.2 itself draws 77.29 mW over the measurement
+window of that run, where the sequencer issues in every cycle as it does
+in the W512 window.
 
 | Target of W512 | Specification | Revision 1.2 | W512 | Status |
 |---|---|---|---|---|
@@ -278,7 +280,7 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, the tool check with its bad case, and the bad cases of the macro checks; beside them, the W512 model tests, reset simulation, bench, coverage and mutants, its placement with its floorplan check and bad case, its early sign-off, and the proofs of its mutant survivors with their bad case |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, reset simulation, flow to placement, floorplan and outline checks, scan shift simulation, early sign-off, the model tests, case check and bench of revision 1.1, the lock and design checks of revisions 1.2, 1.3 and 1.4, the 1.4 placement with its floorplan and pin checks and their bad cases and its early sign-off, the tool check with its bad case, the bad cases of the macro checks, and the bad cases of the arrival check and of a project row in `signoff/pending`; beside them, the W512 model tests, reset simulation, bench, coverage and mutants, its placement with its floorplan check and bad case, its early sign-off, and the proofs of its mutant survivors with their bad case |
 | `make place` | synthesis, floorplan and placement, each a checkpoint under `build/chukar_bfn/` |
 | `make eco-gds` | clock tree, routing, finishing, two ECO rounds on fresh extraction, and the GDS of `6_2_eco` |
 | `make views` | the hand-off views; `make views-commit` copies the text views to `views/` |
@@ -304,9 +306,9 @@ kit in `$FLOW_HOME` (its standard-cell Liberty and extraction rules), and the
 | `make w512-census` | the path census of 1.2 that the W512 plan rests on; `make w512-census-final` the same classes on the W512 sign-off |
 | `make w512-signoff` | the W512 views, floorplan check, model tests, reset simulation, scan shift simulation and a full `signoff run` of `chukar_bfn_w512` |
 | `make w512-figures` | the integration figures of W512 at each corner, its power at the 1.0 workload and its timing model changes against 1.2, into `runs/w512_figures.txt`; `make w512-reference-power` measures 1.2 over the window of its workload run |
-| `make macro-checks-LEVEL` | the kit's rules with the SRAM layouts in place on the GDS of a level (`chukar_bfn`, `eco`, `r1_2`, `r1_3`, `r1_4`, `w512`): the main and extra rules at the macro junctions and the strict antenna deck; `macro-checks-cases` shows two abutting SRAMs and an SRAM input on a long wire failing |
+| `make macro-checks-LEVEL` | the kit's rules with the SRAM layouts in place on the GDS of a level (`chukar_bfn`, `eco`, `r1_2`, `r1_3`, `r1_4`, `w512`): the main and extra rules at the macro junctions and the strict antenna deck; `macro-checks-cases` shows two abutting SRAMs and an SRAM input on a long wire failing; a failed check is open where `signoff/pending` lists it as `macro-junctions-LEVEL` or `macro-antenna-LEVEL` |
 | `make tools` | checks that every tool the build needs is installed; `make signoff` runs it first |
-| `make signoff` | every level with its views, the project's own checks, the macro checks on its GDS and a full `signoff run`: release 1.0 and then revision 1.1 by its ECO, and beside them the builds of revisions 1.2, 1.3 and 1.4 and of W512, whose sign-off follows once 1.0 is signed off; `SIGNOFF_JOBS` (default 3) levels run at once, each at the pinned thread count |
+| `make signoff` | every level with its views, the project's own checks, the macro checks on its GDS, the arrival targets of 1.2, 1.4 and W512, and a full `signoff run`: release 1.0 and then revision 1.1 by its ECO, and beside them the builds of revisions 1.2, 1.3 and 1.4 and of W512, whose sign-off follows once 1.0 is signed off; `SIGNOFF_JOBS` (default 3) levels run at once, each at the pinned thread count |
 
 `THREADS` sets the thread count of every tool (default 8); runs repeat
 exactly at a fixed count. A stage runs again only when the content of its
@@ -335,8 +337,11 @@ inputs changes.
 - The trunk of the 1.2 tree has no non-default rule: after an ECO round the
   detailed router could not reload such wires (DRT-0206, `runs/r1_2.rst`).
 - The 1.2 tree is judged at its stage on the flow's wire estimate, which
-  read the arrival spread about 0.11 ns below the extracted figure; the
-  spread target holds with 15 ps to spare on the extracted block.
+  reads the arrival spread about 0.1 to 0.2 ns below the extracted figure.
+  The closing ECO round measures the spread on the extracted block and
+  resizes branch buffers at both ends where it passes 0.38 ns, and `make
+  signoff` checks the arrival targets of 1.2, 1.4 and W512 on the views
+  (`scripts/check_arrival.py`).
 - In revision 1.4 the closing ECO round of 1.2 stopped once on a repair
   tool error (RSZ-0074, `runs/r1_4.rst`). The level now repairs to a
   0.05 ns margin before that round and runs the round twice. A scratch
